@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases came later from a reading of the plan.
+Each row below is a fault shown with a worked case, the fix that the specification now carries, and the test or run that covers it.
+Runs named ``+test=...`` are runs of the top-level testbench, and ``model:`` names a test in the model's own test file.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An erased plaquette loop with defects at two opposite corners. Fronts meet twice, the pair is traced twice and the two paths XOR to the whole loop, so both defects vanish with an empty correction. A lone defect on a loop meets its own front and is dropped.
+     - serious
+     - The flood builds a forest, so a loop is never closed, and the peel moves each defect's parity once along the tree. A lone defect stays at its root as a residual.
+     - model: erased loop cases; ``+test=full``, ``+test=backpressure`` (review case)
+   * - R2
+     - Three defects on one erased line. The middle one meets both others in the same hop, both pairs commit, and the middle defect disappears without a correction or a report.
+     - serious
+     - Marks combine by XOR, and the residual is the detection events XOR the boundary of the marks, so corrections and residual account for every defect.
+     - model: accounting property over random windows; every result of every run checked against the model
+   * - R3
+     - Beat 2 carried the Z mask and the round number, 129 bits on a 128-bit stream.
+     - serious
+     - Beat 1 carries the X mask and the patch, beat 2 the Z mask and 7 status flags, beat 3 the unpaired defects and the round.
+     - every run checks each field
+   * - R4
+     - Ingress writes had priority over the tile, and results of one tile came 49 to 54 cycles apart.
+     - serious
+     - The tile always wins its SRAM, the ingress write waits in a one-word buffer, and the job takes 44 cycles.
+     - ``+test=full`` with random beat order prints ``patch_cycles``
+   * - R5
+     - Counters fed by one-bit pulses counted one per job whatever the job found.
+     - serious
+     - The tile reports the job's counts on ``stat_`` and the top adds them.
+     - counters read over APB after every traffic run and compared with the model
+   * - R6
+     - A core reset alone cleared the scheduler's enable copy while the APB registers still read ones, and an APB reset alone zeroed the registers while the patches kept running.
+     - serious
+     - One enable store in the core domain, reached by handshakes. A core reset disables every patch, and an APB reset leaves them. The outcome of a reset in mid-handshake is specified.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+   * - R7
+     - A repeated round overwrote the residual of the same round with the raw beat. A skipped round overwrote a layer before it left the window.
+     - serious
+     - The last accepted round is kept per patch, repeats and older rounds are dropped and counted, and slots follow the count of accepted rounds (see S3).
+     - ``+test=errors``
+   * - R8
+     - ``s_axis_tready`` stayed high for three edges after ``rst_n`` fell, so beats entered logic that was about to be reset.
+     - serious
+     - Reset synchronizers assert at once, and the port handshake flops clear with them.
+     - reset runs check the ports in the cycle a reset asserts; four-state reset check
+   * - R9
+     - BIST started in mid-traffic ran queued jobs on March patterns and took a false fail from a late write-back.
+     - minor
+     - BIST start stalls ingress, drains every patch, waits for empty queues and tiles, and then owns the ports.
+     - ``+test=bist``; BIST pass on the final netlist
+   * - R10
+     - A defect next to an erased boundary edge, with no partner in reach, went out unpaired.
+     - minor
+     - The boundary has the lowest label, so an erased component that touches it is rooted there and its defects pair with it.
+     - model: chain to the boundary; review case in the bench
+   * - R11
+     - The tile did not know the patch number that beat 1 carries.
+     - minor
+     - The job carries the patch number.
+     - every run checks the patch field
+   * - R12
+     - The tile's IR run fed its M6 pins along their whole length, so the M6 between the top's M7 crossings was counted at neither level.
+     - minor
+     - The tile's IR run is fed only at the M7 crossing points.
+     - tile sign-off drop with those sources (not run yet)
+   * - R13
+     - The plan misstated the synthesis cap.
+     - minor
+     - The planned size is twice the estimate, and synthesis may reach 1.5 times that.
+     - none needed
+   * - R14
+     - About 280 ps of repeated wire reach the farthest tile, which leaves little of 600 ps for the tile's tree.
+     - minor
+     - 400 ps for the top to the tile pins and 200 ps inside the tile.
+     - flat insertion and skew script (not written yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - In a row between two like boundaries, qubits 2 to 7 erased and flipped leave defects at stabilizers 1 and 7. Local rules first pair stabilizer 1 with the boundary across a healthy qubit, the flood from 7 then finds nothing, and the global decoder completes a logical error.
+     - serious
+     - The flood and peel run first on every defect, and the local rules see only what they leave.
+     - model: erased stretch between like boundaries; review case in the bench
+   * - S2
+     - A fully erased row with one defect five edges from one boundary and six from the other. Both boundary edges are reached, and tracing both fills the row with a logical operator. Enforcing one partner in time or area was not possible.
+     - serious
+     - Lowest-label flood with the boundary lowest, a parent per cell, and a peel of parity toward each root. No partner is chosen, so a cluster reaches the boundary through one edge only.
+     - model: fully erased row; review case in the bench
+   * - S3
+     - A three-round outage made every patch's next beat a forward gap, whose extra jobs took far more than a round, so the overload never ended.
+     - serious
+     - Slots follow the count of accepted rounds, so a gap needs no extra job, and time edges are cut between layers whose rounds are not consecutive.
+     - model: gap cuts time edges; ``+test=errors``
+   * - S4
+     - Disabling a patch, or starting BIST, discarded the unpaired defects of its last three rounds.
+     - serious
+     - Three drain jobs with an empty newest layer run for every patch that holds rounds, before its count is cleared.
+     - every traffic run ends with a flush by disabling all patches; ``+test=bist``
+   * - S5
+     - A job could read its window before its own beat left the write buffer, and the write-back then buried the new round.
+     - serious
+     - A job is queued only on the SRAM port's write-done.
+     - ``+test=full`` and ``+test=backpressure`` (results against the model with the tile busy)
+   * - S6
+     - Only an upper bound was set on insertion delay, so a neighbour on the same root launching 150 ps earlier could break port hold unseen.
+     - serious
+     - The insertion delay is built to 500 ps at SS within 50 ps, the figure agreed for the shared root, and port budgets count from the mean arrival at our registers.
+     - flat insertion script (not written yet)

@@ -1,0 +1,386 @@
+Goanna-PDEC specification
+=========================
+
+Goanna-PDEC is the surface-code predecoder of the erasure-qubit controller.
+It serves 128 logical qubits, each a distance-11 rotated surface-code patch with 120 stabilizers and 121 data qubits, measured once per microsecond.
+Every round of every patch arrives as one 256-bit beat on an AXI4-Stream.
+The block keeps the last four rounds of each patch in SRAM, loads them into a space-time array, pairs the defects that it can resolve on its own or across heralded erasures, and sends a correction and the leftover defects to the global decoder on a 128-bit AXI4-Stream.
+An APB3 port on its own clock holds the patch enables, the event counters and the memory BIST.
+
+The block is eight identical hardened tiles (``pdec_tile``) and a top level (``pdec_top``) that holds the ingress, the eight SRAMs, the scheduler, the egress merge, the APB registers and the BIST.
+It runs at 1.0 GHz in ASAP7.
+This document is the plan of record.
+The ports, registers and the outcome of every conflict are specified in the interface specification, and the review findings are kept in the design review.
+
+Lattice
+-------
+
+We place the 121 data qubits of a patch on an 11 x 11 grid, row ``r`` and column ``c`` from 0 to 10, and number them ``q = 11*r + c``.
+Stabilizers sit on plaquettes ``(i, j)`` with ``i`` and ``j`` from 0 to 11.
+Plaquette ``(i, j)`` touches the data qubits ``(i-1, j-1)``, ``(i-1, j)``, ``(i, j-1)`` and ``(i, j)`` that exist.
+Its type is X where ``i + j`` is even and Z where it is odd.
+The patch uses these plaquettes:
+
+* every plaquette with ``1 <= i <= 10`` and ``1 <= j <= 10`` (100 of weight four),
+* X plaquettes on the north and south rows (``i = 0`` or ``i = 11``, ``1 <= j <= 10``, five each),
+* Z plaquettes on the west and east columns (``j = 0`` or ``j = 11``, ``1 <= i <= 10``, five each).
+
+That gives 60 X and 60 Z stabilizers.
+The stabilizer index ``s`` (0 to 119) numbers the plaquettes in use in row-major order of ``(i, j)``.
+Row 0 holds ``s`` 0 to 4, row 1 holds 5 to 15, and row 11 holds 115 to 119.
+
+Each type forms its own graph.
+Two plaquettes of one type that share a data qubit are diagonal neighbours, so a plaquette has four edge directions, named after the data qubit that each crosses:
+
+======== ============ ===============
+code     data qubit   neighbour
+======== ============ ===============
+1 (NW)   (i-1, j-1)   (i-1, j-1)
+2 (NE)   (i-1, j)     (i-1, j+1)
+3 (SW)   (i, j-1)     (i+1, j-1)
+4 (SE)   (i, j)       (i+1, j+1)
+======== ============ ===============
+
+Where the data qubit exists and the neighbour plaquette is not in use, the edge is a boundary edge.
+Where the data qubit does not exist, there is no edge.
+In each graph every data qubit is exactly one edge, so the X graph and the Z graph each have 121 edges.
+The X graph has its 22 boundary edges on the west and east columns of data qubits, and the Z graph on the north and south rows.
+Corner plaquettes have two boundary edges.
+
+A marked edge in the Z graph means an X error on its data qubit, and a marked edge in the X graph a Z error.
+
+Ingress and SRAM word
+---------------------
+
+One beat carries one round of one patch, and the SRAM word is the beat itself:
+
+========== =========================================================
+bits       field
+========== =========================================================
+119:0      detection events, bit ``s`` for stabilizer ``s``
+240:120    erasure flags, bit ``120 + q`` for data qubit ``q``
+247:241    patch number
+255:248    round number, modulo 256
+========== =========================================================
+
+Patch ``p`` belongs to tile ``p mod 8`` and is entry ``e = p / 8`` (0 to 15) of that tile.
+An erasure flag makes the data qubit's edge zero-weight in both graphs of that round.
+
+Each patch has a count of accepted rounds since it was enabled.
+The ``k``-th accepted beat of a patch (``k`` from 0) is written to SRAM address ``4*e + (k mod 4)``, its slot.
+Addressing by the count, and not by the round number, means that a gap in the round numbers needs no extra work, and the window always holds the last four accepted rounds.
+
+The window
+----------
+
+A job processes one patch after one accepted beat.
+Its window is the newest ``D = 4`` accepted rounds, layer 0 the oldest and layer 3 the newest.
+The job carries the patch number, the newest round number, the slot of the newest round (``job_slot``) and the number of rounds held (``job_held``, 1 to 4).
+Layer ``L`` is read from slot ``(job_slot - 3 + L) mod 4``.
+
+Layer ``L`` is valid when it is among the ``job_held`` newest layers and its stored patch number equals the job's.
+A held layer whose patch number differs is stale.
+It is treated as empty, and status bit 6 of the result is set.
+An invalid layer holds no defects and no erasures.
+
+A time edge joins stabilizer ``s`` of layer ``L`` and of layer ``L+1`` when both layers are valid and the stored round of layer ``L+1`` is the stored round of layer ``L`` plus one, modulo 256.
+A gap in the round numbers therefore cuts the time edges across it.
+
+Decoding a window
+-----------------
+
+Decoding has four steps, each applied to both graphs of every layer at once: flood, peel, local rules and commit.
+The flood and the peel come first, so that a zero-weight path through erasures is always preferred over a local pair of weight one.
+The local rules then see only the defects that the erasures left.
+
+Each cell keeps a defect parity ``p``, loaded with the detection event of its stabilizer in its layer.
+
+Flood
+~~~~~
+
+The flood builds a spanning forest of the erased edges in each graph of each layer.
+Each cell holds a label and a parent direction.
+The label starts as the cell's own number in its graph, 1 to 60 in row-major order of the plaquettes of that type, and the parent starts as none.
+The boundary acts as a neighbour with the label 0.
+
+In each flood step every cell takes, at the same time, the smallest label offered across its erased edges.
+An erased edge to a neighbour offers that neighbour's label, and an erased boundary edge offers 0.
+Where several edges offer the same smallest label, the lowest direction code wins.
+The cell adopts the offer only if it is smaller than its own label, and its parent then becomes that direction.
+
+The flood stops after the first step in which no label changes, or after 24 steps.
+If step 24 still changed a label, the flood has timed out, status bit 0 is set, and the job goes on with the forest as it stands.
+
+Labels only fall, and a cell only adopts a label that its parent held in the step before, so the parent pointers never form a loop, whether or not the flood finished.
+Each tree has one root, which is either a cell that kept its own label or the boundary.
+In a component of erased edges that touches the boundary, every cell within 24 hops ends in a tree rooted at the boundary, since 0 beats every other label.
+
+Peel
+~~~~
+
+The peel passes defect parity toward the root of each tree and marks the edges over which odd parity passes.
+It works in levels.
+A child of a cell is a neighbour whose parent direction points at it.
+In each level, every cell that is not yet done and has no child that is not done becomes done.
+If it has a parent and its parity is 1, it marks the edge to its parent, clears its own parity and toggles the parent's parity.
+A parent across the boundary takes no parity.
+All cells that become done in one level act on the state at the start of that level.
+
+The peel runs three levels per clock, at most 24 levels.
+A forest from a finished flood is at most 23 hops deep, so its peel always ends.
+If a cell is still not done after level 24, status bit 1 is set.
+
+A tree rooted at the boundary ends with no parity left.
+A tree with its own root leaves parity 1 at the root exactly when it held an odd number of defects.
+
+Local rules
+~~~~~~~~~~~
+
+After the peel, the local rules pair defects that are one step apart, in one clock, by a rule that never gives a defect two partners.
+Each cell counts its neighbours with parity 1 among its space neighbours (all four directions where a neighbour cell exists, erased or not) and its time neighbours (where the time edge exists).
+A cell with parity 1 and a count of exactly one is single.
+
+* Space pair: two single cells that are space neighbours pair, and the data qubit between them is marked in that graph.
+* Time pair: two single cells that are time neighbours pair, and nothing is marked, since the error was in a measurement.
+* Boundary pair: a cell with parity 1, a count of zero and a boundary edge pairs with the boundary, and marks its boundary edge of lowest direction code. The rule is not applied in layer 3, since a lone defect in the newest round may still pair in time with the next round.
+
+A paired cell's parity is cleared.
+What is left is the residual.
+
+Commit
+~~~~~~
+
+Marks combine by XOR, over the peel, the local rules and all layers.
+The X-correction mask is the XOR of the marks of the Z graph, and the Z-correction mask that of the X graph.
+Since every mark toggles the parity at both ends of its edge, the residual always equals the detection events XOR the boundary of the marked edges, whatever the flood did.
+Corrections and residual defects therefore account for every defect.
+
+Layers 1 to 3 that are valid are written back to their slots, with the residual defects in place of the detection events and every other field unchanged.
+Layer 0 leaves the window, and its residual defects are sent as unpaired.
+A defect therefore waits at most four accepted rounds for a partner before the global decoder gets it.
+
+Result
+~~~~~~
+
+A result is three beats of 128 bits on the tile's ``res_`` stream, and then on ``m_axis_``:
+
+====== ================================ ==========================================
+beat   bits 120:0 (119:0 in beat 3)     upper bits
+====== ================================ ==========================================
+1      X-correction mask, bit ``q``     127:121 patch number
+2      Z-correction mask, bit ``q``     127:121 status flags
+3      unpaired defects, bit ``s``      127:120 round number of layer 0; TLAST = 1
+====== ================================ ==========================================
+
+Bit 120 of beat 3 is the low bit of the round number.
+The round number of layer 0 is its stored round where it is valid, and otherwise the job's round minus 3, modulo 256.
+
+Status flags:
+
+===== =====================================================
+bit   meaning
+===== =====================================================
+0     flood timed out (a label changed in step 24)
+1     peel unfinished after 24 levels
+5:2   valid layers, bit ``2 + L`` for layer ``L``
+6     a held layer was stale
+===== =====================================================
+
+Job counts
+~~~~~~~~~~
+
+With each job the tile reports four counts on ``stat_``, one clock wide with ``stat_valid``.
+``stat_flood`` is the number of defects in the window before the peel minus the number after it.
+``stat_local`` is the number after the peel minus the residual.
+``stat_unpaired`` is the number of unpaired defects sent in beat 3.
+``stat_timeout`` is status bit 0 OR bit 1.
+
+The reference model
+~~~~~~~~~~~~~~~~~~~
+
+``model/pdec_model.py`` implements this section bit for bit, and is the bench's reference for every result and count.
+The tests beside it check the accounting rule on random windows, and the cases of the design review.
+
+Tile
+----
+
+The tile holds ``tile_ctrl``, ``window_loader``, ``st_array`` (``D`` x 120 ``st_cell``), ``commit_unit`` and ``result_buffer``.
+A ``st_cell`` holds one stabilizer of one layer: its parity, label, parent, done and paired flags.
+The erasure flags and stored round numbers of each layer are kept in the array beside the cells.
+
+Job sequence and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job is accepted when ``job_valid`` and ``job_ready`` are both high at a clock edge.
+The tile raises ``job_ready`` only when it is idle and its result buffer has room for a whole result.
+
+=========================================== ======== ====================================
+phase                                        cycles   notes
+=========================================== ======== ====================================
+accept, first read issued                    1
+load (four reads, SRAM latency, port flop)   6        one layer a clock into the array
+flood                                        up to 24 stops early when no label moves
+peel                                         up to 8  three levels a clock
+local rules                                  1
+commit                                       1        result written to the result buffer
+write-back                                   3        layers 1, 2, 3
+total                                        44       of the 48 allowed
+=========================================== ======== ====================================
+
+The tile drives ``mem_req``, ``mem_we``, ``mem_addr`` and ``mem_wdata`` from flops.
+The top passes them to the SRAM pins through its arbiter without a flop, and returns ``rd_out`` to ``mem_rdata`` without a flop, so read data is captured in the tile's port register one clock after the SRAM edge.
+The tile's requests are always granted.
+A write-back slot whose layer is not valid issues no write.
+``job_done`` is a one-clock pulse in the last write-back cycle, and the top releases the patch's ingress hold on it.
+``stat_valid`` rises with ``job_done``.
+
+The flood's early stop is detected one clock after the quiet step, and that clock counts within the 24.
+The peel ends as soon as every cell is done.
+
+Cell count and window depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window depth is a parameter of the tile, and we plan ``D = 4``.
+The count of the first synthesis and the decision that follows are recorded in runs/ and below.
+
+Top level
+---------
+
+Ingress
+~~~~~~~
+
+``axis_ingress`` registers the stream at the pins and holds a two-entry skid buffer, so ``s_axis_tready`` is a flop.
+TLAST is not used for framing, since every beat is a whole round.
+For the beat at the head of the buffer, with patch ``p`` and round ``r``, the decision is taken in this order:
+
+#. If ``p`` is busy, the beat waits (TREADY falls once the buffer fills).
+   A patch is busy from the acceptance of a beat until its job's ``job_done``, and while it drains.
+#. If ``p`` is not enabled, the beat is dropped and counted as a drop.
+#. If ``p`` holds rounds and ``(r - last) mod 256`` is 0 or 128 or more, the beat is dropped and counted as a repeat.
+#. If the write buffer of tile ``p mod 8`` is full, the beat waits.
+#. Otherwise the beat is accepted. If ``p`` holds rounds and ``(r - last) mod 256`` is 2 or more, a gap is counted.
+
+An accepted beat is written to slot ``count mod 4`` of the patch, ``last`` becomes ``r``, ``count`` increments and ``held`` becomes ``min(held + 1, 4)``.
+The job is queued only when the word has been written into the SRAM itself, on the port's write-done.
+
+Scheduler
+~~~~~~~~~
+
+``patch_scheduler`` keeps this state for each patch. The enables are not copied here, since their one store is the core side of ``apb_regs``.
+
+========== ===== =================================================
+field      bits  meaning
+========== ===== =================================================
+last       8     last accepted round number
+count      2     accepted rounds modulo 4 (the next slot)
+held       3     rounds held, 0 to 4
+busy       1     a beat accepted and its job not yet done
+drain      2     drain jobs still to run
+========== ===== =================================================
+
+Each tile has a queue of up to 16 entries.
+A tile's queue is served in order, one job at a time.
+
+Drains
+~~~~~~
+
+When a patch that holds rounds is disabled, and for every patch that holds rounds when BIST is started, the scheduler runs three drain jobs for it, so that the unpaired defects of its last three rounds still reach the global decoder.
+A drain writes an empty word (no detection events, no erasures, the patch number and the round ``last + 1``) through the same write buffer as a beat, and then queues a normal job.
+After the third drain the patch's ``count``, ``held`` and ``last`` are cleared.
+The patch is busy while it drains.
+Enabling a patch whose ``held`` is 0 starts it clean. Enabling one that is still draining takes effect on the enable at once, and its beats wait until the drain ends.
+
+SRAM ports
+~~~~~~~~~~
+
+Each ``sram_port`` owns one ``sram_64x256`` (the wrapper of ``fakeram7_64x256``) and one word of write buffer.
+While BIST runs, the SRAM belongs to ``mbist`` alone.
+Otherwise the tile's request wins, and the buffered write goes in the first cycle in which the tile does not request.
+Write-done is a one-clock pulse in that cycle, with the patch number.
+The SRAM enable is low whenever nobody accesses it.
+
+Egress
+~~~~~~
+
+``egress_merge`` takes whole results from the eight tiles in round-robin order, starting after the last tile served, and drives ``m_axis_`` from an output register and a two-entry skid buffer.
+The three beats of one result are never interleaved with another's.
+
+Counters
+~~~~~~~~
+
+``event_counters`` keeps, for each tile, the sums of results, ``stat_local``, ``stat_flood``, ``stat_unpaired`` and timeouts, and for the ingress the drops, repeats and gaps.
+Every counter is 32 bits and wraps.
+A write of 1 to CTRL bit 1 clears all counters.
+
+APB and crossings
+~~~~~~~~~~~~~~~~~
+
+``apb_regs`` is an APB3 slave on ``pclk``.
+Every register is stored in the core domain, so every access crosses by a four-phase request and acknowledge handshake (``cdc_handshake``) over two-flop synchronizers.
+The request carries the address, the write flag and the write data, held stable while the request is high.
+The core side performs the access when it sees the request, and returns read data with the acknowledge.
+``apb_pready`` stays low until the acknowledge arrives.
+
+The APB side raises a request only when it sees the acknowledge low, and not before two ``pclk`` cycles after its reset ends, so that the acknowledge synchronizer holds a true value.
+The register map is in the interface specification.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist`` runs March C- on all eight SRAMs at once, with all-zero and all-one data words:
+up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
+A read that differs sets that SRAM's fail flag.
+BIST start, by a write to BIST_CTRL, first stalls ingress, starts the drains, and waits until every queue, write buffer and tile is empty.
+BIST then owns the ports.
+At the end it sets done, leaves every patch with no rounds held, and releases ingress.
+A start while BIST runs is ignored.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ============================================================
+clock       period     domain
+========== ========== ============================================================
+``clk``     1.0 ns     ingress, scheduler, SRAMs, tiles, egress, counters, BIST, core side of APB
+``pclk``    10 ns      APB side, asynchronous to ``clk``
+========== ========== ============================================================
+
+``rst_n`` and ``presetn`` are active low and asynchronous.
+Each goes through a ``reset_sync``, whose two ``DFFASRHQNx1`` flops clear at once and release on the clock.
+``test_mode`` holds the synchronized reset inactive.
+All other flops reset synchronously from their domain's synchronized reset.
+The port handshake flops ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are also cleared by it at once, so no port accepts or offers a transfer from the moment its reset asserts.
+Clock gates pass the clock while their domain is in reset.
+
+A core reset alone clears the ingress, the scheduler (every patch disabled, with nothing held), the tiles, the egress, the counters and BIST, and any result in flight is lost.
+SRAM contents stay, but nothing held refers to them.
+An APB access in flight is carried out once after the core reset ends, on the core's reset state.
+
+An APB reset alone clears the APB side.
+A request already raised is carried out by the core, whose state it changes as usual, and the acknowledge is then dropped unseen.
+The enables, counters and BIST are untouched.
+
+=========== ================== =============================================================
+reset       minimum length     reason
+=========== ================== =============================================================
+``rst_n``   16 ``clk`` cycles  synchronizer, two pipeline stages after it, tile clock gates
+``presetn`` 4 ``pclk`` cycles  synchronizer and the APB side's flops
+=========== ================== =============================================================
+
+The modes are ``func`` (functional, BIST included) and ``scan_shift`` (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns).
+The tile has two scan chains and the top sixteen tile chains plus one for its ``clk`` flops and one for its ``pclk`` flops, on ``scan_in[17:0]`` and ``scan_out[17:0]``.
+Reset synchronizers and the port handshake flops are not on a chain.
+
+Floorplan and clocking
+----------------------
+
+Two columns of four tiles face a north-south spine.
+West tiles have their pins on the east edge, and the east column is the same layout mirrored.
+Each SRAM stands in the spine beside its tile with its pin edge toward it, and its ``sram_port`` sits in the strip between them.
+The spine centre holds the scheduler, the egress merge and the counters, and the south end of the spine holds the ingress, the egress output stage and the APB registers, next to their pins on the south edge.
+
+The clock enters at the southwest corner.
+A trunk runs along the south edge and up the spine to its centre, which is the root of a balanced tree.
+The eight tile clock gates and the top's own gates sit there, and branches of equal length run to each tile's clock pin.
+We give the top 400 ps to the tile pins and the tile 200 ps inside, against the 600 ps limit.
+The insertion delay from the corner pin to the flops is built to 500 ps at SS with a tolerance of 50 ps, and this figure is the one agreed with chip integration for the neighbours on the same root.
