@@ -45,7 +45,7 @@ Where the data qubit exists and the neighbour plaquette is not in use, the edge 
 Where the data qubit does not exist, there is no edge.
 In each graph every data qubit is exactly one edge, so the X graph and the Z graph each have 121 edges.
 The X graph has its 22 boundary edges on the west and east columns of data qubits, and the Z graph on the north and south rows.
-Corner plaquettes have two boundary edges.
+The plaquettes of the other type next to a boundary (weight four in row 1 or 10, or in column 1 or 10) have two boundary edges, and the four weight-two plaquettes at the ends of a boundary have one.
 
 A marked edge in the Z graph means an X error on its data qubit, and a marked edge in the X graph a Z error.
 
@@ -82,6 +82,7 @@ Layer ``L`` is valid when it is among the ``job_held`` newest layers and its sto
 A held layer whose patch number differs is stale.
 It is treated as empty, and status bit 6 of the result is set.
 An invalid layer holds no defects and no erasures.
+A patch that holds no rounds (new, or just drained) accepts any round number and counts no gap.
 
 A time edge joins stabilizer ``s`` of layer ``L`` and of layer ``L+1`` when both layers are valid and the stored round of layer ``L+1`` is the stored round of layer ``L`` plus one, modulo 256.
 A gap in the round numbers therefore cuts the time edges across it.
@@ -109,7 +110,9 @@ Where several edges offer the same smallest label, the lowest direction code win
 The cell adopts the offer only if it is smaller than its own label, and its parent then becomes that direction.
 
 The flood stops after the first step in which no label changes, or after 24 steps.
+The quiet step counts among the 24.
 If step 24 still changed a label, the flood has timed out, status bit 0 is set, and the job goes on with the forest as it stands.
+A path of 23 hops from its root therefore finishes, and one of 24 times out.
 
 Labels only fall, and a cell only adopts a label that its parent held in the step before, so the parent pointers never form a loop, whether or not the flood finished.
 Each tree has one root, which is either a cell that kept its own label or the boundary.
@@ -124,7 +127,8 @@ A child of a cell is a neighbour whose parent direction points at it.
 In each level, every cell that is not yet done and has no child that is not done becomes done.
 If it has a parent and its parity is 1, it marks the edge to its parent, clears its own parity and toggles the parent's parity.
 A parent across the boundary takes no parity.
-All cells that become done in one level act on the state at the start of that level.
+All cells that become done in one level act on the state at the start of that level, and two children that pass parity to one parent in the same level combine by XOR.
+A cell in no tree (no parent and no child) is done at level 1.
 
 The peel runs three levels per clock, at most 24 levels.
 A forest from a finished flood is at most 23 hops deep, so its peel always ends.
@@ -142,7 +146,7 @@ A cell with parity 1 and a count of exactly one is single.
 
 * Space pair: two single cells that are space neighbours pair, and the data qubit between them is marked in that graph.
 * Time pair: two single cells that are time neighbours pair, and nothing is marked, since the error was in a measurement.
-* Boundary pair: a cell with parity 1, a count of zero and a boundary edge pairs with the boundary, and marks its boundary edge of lowest direction code. The rule is not applied in layer 3, since a lone defect in the newest round may still pair in time with the next round.
+* Boundary pair: a cell with parity 1, a count of zero and a boundary edge (erased or not) pairs with the boundary, and marks its boundary edge of lowest direction code. The rule is not applied in layer 3, since a lone defect in the newest round may still pair in time with the next round.
 
 A paired cell's parity is cleared.
 What is left is the residual.
@@ -152,7 +156,7 @@ Commit
 
 Marks combine by XOR, over the peel, the local rules and all layers.
 The X-correction mask is the XOR of the marks of the Z graph, and the Z-correction mask that of the X graph.
-Since every mark toggles the parity at both ends of its edge, the residual always equals the detection events XOR the boundary of the marked edges, whatever the flood did.
+Since every mark toggles the parity at both ends of its edge (a time pair counts as a mark on its time edge, and a boundary end takes no parity), the residual always equals the detection events XOR the boundary of the marked edges, whatever the flood did.
 Corrections and residual defects therefore account for every defect.
 
 Layers 1 to 3 that are valid are written back to their slots, with the residual defects in place of the detection events and every other field unchanged.
@@ -190,7 +194,7 @@ Job counts
 ~~~~~~~~~~
 
 With each job the tile reports four counts on ``stat_``, one clock wide with ``stat_valid``.
-``stat_flood`` is the number of defects in the window before the peel minus the number after it.
+``stat_flood`` is the number of defects in the valid layers as loaded minus the number after the peel.
 ``stat_local`` is the number after the peel minus the residual.
 ``stat_unpaired`` is the number of unpaired defects sent in beat 3.
 ``stat_timeout`` is status bit 0 OR bit 1.
@@ -286,6 +290,8 @@ Drains
 
 When a patch that holds rounds is disabled, and for every patch that holds rounds when BIST is started, the scheduler runs three drain jobs for it, so that the unpaired defects of its last three rounds still reach the global decoder.
 A drain writes an empty word (no detection events, no erasures, the patch number and the round ``last + 1``) through the same write buffer as a beat, and then queues a normal job.
+``last`` moves on with each drain, so the three drains carry ``last + 1``, ``last + 2`` and ``last + 3``.
+Drains are not counted as drops, repeats or gaps.
 After the third drain the patch's ``count``, ``held`` and ``last`` are cleared.
 The patch is busy while it drains.
 Enabling a patch whose ``held`` is 0 starts it clean. Enabling one that is still draining takes effect on the enable at once, and its beats wait until the drain ends.
@@ -332,7 +338,7 @@ up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 A read that differs sets that SRAM's fail flag.
 BIST start, by a write to BIST_CTRL, first stalls ingress, starts the drains, and waits until every queue, write buffer and tile is empty.
 BIST then owns the ports.
-At the end it sets done, leaves every patch with no rounds held, and releases ingress.
+At the end it sets done, leaves every patch with no rounds held and every SRAM word at zero (the last March element reads zeros), and releases ingress.
 A start while BIST runs is ignored.
 
 Clocks, resets and modes

@@ -1,0 +1,242 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lattice
+from lattice import QUBITS, STABILIZERS, qubit_index, stabilizer_index
+from pdec_model import PATCHES, Predecoder, make_word, tile_of
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+ALL_PATCHES = (1 << PATCHES) - 1
+
+
+class PatchNoise:
+    """Errors and erasures of one patch, with detection events as the change of the measured syndrome."""
+
+    def __init__(self, generator, erasure_rate, error_rate, measurement_rate):
+        self.generator = generator
+        self.erasure_rate = erasure_rate
+        self.error_rate = error_rate
+        self.measurement_rate = measurement_rate
+        self.x_errors = 0
+        self.z_errors = 0
+        self.measured = 0
+
+    def next_round(self):
+        generator = self.generator
+        erasures = 0
+        for q in range(QUBITS):
+            if generator.random() < self.erasure_rate:
+                erasures |= 1 << q
+                pauli = generator.randrange(4)
+            elif generator.random() < self.error_rate:
+                pauli = generator.randrange(1, 4)
+            else:
+                continue
+            self.x_errors ^= (pauli & 1) << q
+            self.z_errors ^= (pauli >> 1) << q
+        flips = sum(1 << s for s in range(STABILIZERS) if generator.random() < self.measurement_rate)
+        measured = lattice.syndrome(self.x_errors, self.z_errors) ^ flips
+        events = measured ^ self.measured
+        self.measured = measured
+        return events, erasures
+
+
+def dense_noise(generator):
+    return PatchNoise(generator, generator.uniform(0.3, 0.5), 0.01, 0.01)
+
+
+# CASE RUNNER
+
+def run_case(name, enables, rounds, flush):
+    block = Predecoder()
+    block.write_enables(enables)
+    for beats in rounds:
+        for word in beats:
+            block.ingress(word)
+    if flush:
+        for index in range(4):
+            block.write_enable_register(index, 0)
+
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    beats = [word for round_beats in rounds for word in round_beats]
+    results = [job.result.beats for job in block.jobs]
+    write_lines(folder, "config.hex", 32, [enables, len(beats), len(results), int(flush)])
+    write_lines(folder, "beats.hex", 64, beats)
+    write_lines(folder, "rounds.hex", 8, [len(round_beats) for round_beats in rounds])
+    write_lines(folder, "expect.hex", 96, [beat3 << 256 | beat2 << 128 | beat1 for beat1, beat2, beat3 in results])
+    write_lines(folder, "counts.hex", 8, block.counter_values())
+    return block, beats
+
+
+def write_lines(folder, name, digits, values):
+    with open(os.path.join(folder, name), "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def coverage(block):
+    """Fraction of cell positions (layer and stabilizer) of each tile whose flood label moved in some job."""
+    reached = [set() for _ in range(8)]
+    for job in block.jobs:
+        labels = job.result.labels
+        for layer in range(4):
+            for s in range(STABILIZERS):
+                if labels[layer][s] != lattice.NODE[s]:
+                    reached[tile_of(job.patch)].add((layer, s))
+    return [len(cells) / (4 * STABILIZERS) for cells in reached]
+
+
+# TRAFFIC
+
+def shuffled(generator, beats):
+    beats = list(beats)
+    generator.shuffle(beats)
+    return beats
+
+
+def dense_rounds(generator, count):
+    noise = [dense_noise(generator) for _ in range(PATCHES)]
+    first = [generator.randrange(256) for _ in range(PATCHES)]
+    rounds = []
+    for index in range(count):
+        beats = []
+        for patch in range(PATCHES):
+            events, erasures = noise[patch].next_round()
+            beats.append(make_word(events, erasures, patch, first[patch] + index))
+        rounds.append(shuffled(generator, beats))
+    return rounds
+
+
+def idle_case():
+    generator = random.Random(101)
+    return run_case("idle", 0, dense_rounds(generator, 3), flush=False)
+
+
+def half_case():
+    generator = random.Random(202)
+    enables = sum(1 << patch for patch in range(PATCHES) if patch % 8 < 4)
+    return run_case("half", enables, dense_rounds(generator, 5), flush=True)
+
+
+def full_case():
+    generator = random.Random(303)
+    return run_case("full", ALL_PATCHES, dense_rounds(generator, 5), flush=True)
+
+
+def errors_case():
+    generator = random.Random(404)
+    enabled = range(32)
+    noise = {patch: PatchNoise(generator, 0.1, 0.01, 0.01) for patch in range(PATCHES)}
+    last = {patch: generator.randrange(256) for patch in enabled}
+
+    # patches 0 to 3 wrap from 255 to 0, patches 4 to 7 take one gap each of 2 to 5
+    for patch in range(4):
+        last[patch] = 251 + patch
+    forced_gaps = {(4, 2): 2, (5, 2): 3, (6, 3): 4, (7, 3): 5}
+
+    rounds = []
+    for index in range(6):
+        beats = []
+        extras = []
+        for patch in enabled:
+            if (patch, index) in forced_gaps:
+                step = forced_gaps[(patch, index)]
+            elif patch >= 8 and generator.random() < 0.15:
+                step = generator.randint(2, 5)
+            elif patch >= 8 and generator.random() < 0.05:
+                continue
+            else:
+                step = 1
+            last[patch] = (last[patch] + step) % 256
+            beats.append(make_word(*noise[patch].next_round(), patch, last[patch]))
+
+            # repeated and older rounds, sent after the round's own beats
+            chance = generator.random()
+            if chance < 0.2:
+                extras.append(make_word(*noise[patch].next_round(), patch, last[patch]))
+            elif chance < 0.35:
+                extras.append(make_word(*noise[patch].next_round(), patch, last[patch] - generator.randint(1, 5)))
+            elif chance < 0.4:
+                extras.append(make_word(*noise[patch].next_round(), patch, last[patch] + generator.randint(128, 255)))
+        for patch in generator.sample(range(32, PATCHES), 12):
+            beats.append(make_word(*noise[patch].next_round(), patch, generator.randrange(256)))
+        rounds.append(shuffled(generator, beats) + shuffled(generator, extras))
+    enables = (1 << 32) - 1
+    return run_case("errors", enables, rounds, flush=True)
+
+
+def stabilizers(*positions):
+    return sum(1 << stabilizer_index(i, j) for i, j in positions)
+
+
+def qubits(*positions):
+    return sum(1 << qubit_index(r, c) for r, c in positions)
+
+
+def loop_around(i, j):
+    return qubits((i - 1, j - 1), (i - 1, j), (i, j - 1), (i, j))
+
+
+def snake(cells):
+    """Erased path from (1,1) along rows 1, 3 and 5 of data qubits, 17 + cells hops long."""
+    path = ([(1, column) for column in range(1, 10)] + [(2, 9)] + [(3, column) for column in range(1, 9)]
+            + [(4, 1)] + [(5, column) for column in range(1, cells)])
+    return qubits(*path)
+
+
+def review_case():
+    quiet = (0, 0)
+    schedule = {
+        0: [(stabilizers((3, 5), (5, 5)), loop_around(4, 5)),
+            (stabilizers((8, 6)), loop_around(7, 6)),
+            quiet, quiet, quiet],
+        9: [(stabilizers((2, 2), (4, 4), (6, 6)), qubits((2, 2), (3, 3), (4, 4), (5, 5))),
+            quiet, quiet, quiet, quiet],
+        18: [(stabilizers((4, 4)), qubits((0, 0), (1, 1), (2, 2), (3, 3))),
+             (stabilizers((5, 1), (6, 10)), qubits(*[(5, column) for column in range(1, 10)])),
+             quiet, quiet, quiet],
+        27: [(stabilizers((5, 5)), qubits(*[(5, column) for column in range(11)])),
+             (stabilizers((5, 4)), qubits(*[(row, 4) for row in range(11)])),
+             quiet, quiet, quiet],
+        36: [(stabilizers((5, 5)), 0),
+             (stabilizers((5, 5)), 0),
+             (stabilizers((7, 7)), 0),
+             (stabilizers((7, 7)), 0),
+             (stabilizers((1, 1)), 0)],
+        45: [(stabilizers((1, 1), (6, 6)), snake(6)),
+             (stabilizers((1, 1), (5, 7)), snake(7)),
+             quiet, quiet, quiet],
+    }
+    round_numbers = {0: [0, 1, 2, 3, 4], 9: [0, 1, 2, 3, 4], 18: [0, 1, 2, 3, 4], 27: [0, 1, 2, 3, 4],
+                     36: [10, 11, 12, 14, 15], 45: [100, 101, 102, 103, 104]}
+    generator = random.Random(505)
+    rounds = []
+    for index in range(5):
+        beats = [make_word(*schedule[patch][index], patch, round_numbers[patch][index]) for patch in schedule]
+        rounds.append(shuffled(generator, beats))
+    enables = sum(1 << patch for patch in schedule)
+    return run_case("review", enables, rounds, flush=True)
+
+
+def main():
+    lattice.check()
+    for name, case in (("idle", idle_case), ("half", half_case), ("full", full_case),
+                       ("errors", errors_case), ("review", review_case)):
+        block, beats = case()
+        timeouts = sum(job.result.counts.timeout for job in block.jobs)
+        steps = max((job.result.flood_steps for job in block.jobs), default=0)
+        levels = max((job.result.peel_levels for job in block.jobs), default=0)
+        print("%-7s beats %4d  results %4d  timeouts %2d  longest flood %2d steps  deepest peel %2d levels"
+              % (name, len(beats), len(block.jobs), timeouts, steps, levels))
+        if name == "full":
+            reached = coverage(block)
+            print("        flood labels moved in %.1f%% to %.1f%% of each tile's cell positions"
+                  % (100 * min(reached), 100 * max(reached)))
+
+
+if __name__ == "__main__":
+    main()
