@@ -35,7 +35,7 @@ First review
    * - R4
      - Ingress writes had priority over the tile, and results of one tile came 49 to 54 cycles apart.
      - serious
-     - The tile always wins its SRAM, the ingress write waits in a one-word buffer, and the job takes 44 cycles.
+     - The tile always wins its SRAM, the ingress write waits in a one-word buffer, and the job takes 42 cycles at the depth built.
      - ``+test=full`` with random beat order prints ``patch_cycles``
    * - R5
      - Counters fed by one-bit pulses counted one per job whatever the job found.
@@ -118,7 +118,7 @@ Second review
    * - S4
      - Disabling a patch, or starting BIST, discarded the unpaired defects of its last three rounds.
      - serious
-     - Three drain jobs with an empty newest layer run for every patch that holds rounds, before its count is cleared.
+     - ``D-1`` drain jobs with an empty newest layer run for every patch that holds rounds, before its count is cleared.
      - every traffic run ends with a flush by disabling all patches; ``+test=bist``
    * - S5
      - A job could read its window before its own beat left the write buffer, and the write-back then buried the new round.

@@ -103,7 +103,7 @@ port                dir   width  function
 ``job_ready``       out   1      idle, with room for a whole result
 ``job_patch``       in    7      patch number
 ``job_round``       in    8      round number of the newest layer
-``job_held``        in    3      rounds held, 1 to 4
+``job_held``        in    3      rounds held, 1 to D (3)
 ``job_slot``        in    2      slot of the newest layer
 ``job_done``        out   1      one-clock pulse in the last write-back cycle
 ``mem_req``         out   1      SRAM access, always granted
@@ -127,7 +127,7 @@ port                dir   width  function
 =================== ===== ====== ==================================================================
 
 A job is accepted at a clock edge where ``job_valid`` and ``job_ready`` are both high, and the job fields are read at that edge.
-``job_ready`` is low from the accepting edge until the job's write-back ends.
+``job_ready`` is low from the accepting edge until the last write-back clock of the job.
 ``mem_rdata`` is captured at the second edge after the one that set ``mem_req``.
 
 Where requests meet
@@ -145,7 +145,7 @@ results of two tiles ready at the egress merge        round robin from the tile 
 ``job_done`` and a waiting beat of the same patch     the beat is decided in the next clock
 APB access while a previous one crosses               APB3 allows one access at a time, so it cannot start until ``apb_pready``
 APB write to PATCH_EN while beats flow                beats decided before the core serves the write use the old enables, later ones the new
-patch disabled while its job is queued or in flight   the job runs and its result is sent, then the three drains run
+patch disabled while its job is queued or in flight   the job runs and its result is sent, then the drains run
 BIST start during traffic                             ingress stalls, the drains run, queues and tiles empty, then BIST runs; afterwards no patch holds rounds, and the enables are kept
 BIST start while BIST runs                            ignored
 counter clear and a count in the same clock           the clear wins and that clock's count is lost

@@ -68,15 +68,17 @@ An erasure flag makes the data qubit's edge zero-weight in both graphs of that r
 
 Each patch has a count of accepted rounds since it was enabled.
 The ``k``-th accepted beat of a patch (``k`` from 0) is written to SRAM address ``4*e + (k mod 4)``, its slot.
-Addressing by the count, and not by the round number, means that a gap in the round numbers needs no extra work, and the window always holds the last four accepted rounds.
+Addressing by the count, and not by the round number, means that a gap in the round numbers needs no extra work, and the window always holds the last accepted rounds.
 
 The window
 ----------
 
 A job processes one patch after one accepted beat.
-Its window is the newest ``D = 4`` accepted rounds, layer 0 the oldest and layer 3 the newest.
-The job carries the patch number, the newest round number, the slot of the newest round (``job_slot``) and the number of rounds held (``job_held``, 1 to 4).
-Layer ``L`` is read from slot ``(job_slot - 3 + L) mod 4``.
+Its window is the newest ``D`` accepted rounds, layer 0 the oldest and layer ``D-1`` the newest.
+We build ``D = 3`` (see Cell count and window depth), so the window has layers 0, 1 and 2.
+The job carries the patch number, the newest round number, the slot of the newest round (``job_slot``) and the number of rounds held (``job_held``, 1 to ``D``).
+Layer ``L`` is read from slot ``(job_slot - (D-1) + L) mod 4``.
+The SRAM keeps four slots a patch at any ``D`` up to 4, so the slot that a new beat overwrites has always left the window.
 
 Layer ``L`` is valid when it is among the ``job_held`` newest layers and its stored patch number equals the job's.
 A held layer whose patch number differs is stale.
@@ -146,7 +148,7 @@ A cell with parity 1 and a count of exactly one is single.
 
 * Space pair: two single cells that are space neighbours pair, and the data qubit between them is marked in that graph.
 * Time pair: two single cells that are time neighbours pair, and nothing is marked, since the error was in a measurement.
-* Boundary pair: a cell with parity 1, a count of zero and a boundary edge (erased or not) pairs with the boundary, and marks its boundary edge of lowest direction code. The rule is not applied in layer 3, since a lone defect in the newest round may still pair in time with the next round.
+* Boundary pair: a cell with parity 1, a count of zero and a boundary edge (erased or not) pairs with the boundary, and marks its boundary edge of lowest direction code. The rule is not applied in the newest layer, since a lone defect in the newest round may still pair in time with the next round.
 
 A paired cell's parity is cleared.
 What is left is the residual.
@@ -159,9 +161,9 @@ The X-correction mask is the XOR of the marks of the Z graph, and the Z-correcti
 Since every mark toggles the parity at both ends of its edge (a time pair counts as a mark on its time edge, and a boundary end takes no parity), the residual always equals the detection events XOR the boundary of the marked edges, whatever the flood did.
 Corrections and residual defects therefore account for every defect.
 
-Layers 1 to 3 that are valid are written back to their slots, with the residual defects in place of the detection events and every other field unchanged.
+Layers 1 to ``D-1`` that are valid are written back to their slots, with the residual defects in place of the detection events and every other field unchanged.
 Layer 0 leaves the window, and its residual defects are sent as unpaired.
-A defect therefore waits at most four accepted rounds for a partner before the global decoder gets it.
+A defect therefore waits at most ``D`` accepted rounds for a partner before the global decoder gets it.
 
 Result
 ~~~~~~
@@ -177,7 +179,7 @@ beat   bits 120:0 (119:0 in beat 3)     upper bits
 ====== ================================ ==========================================
 
 Bit 120 of beat 3 is the low bit of the round number.
-The round number of layer 0 is its stored round where it is valid, and otherwise the job's round minus 3, modulo 256.
+The round number of layer 0 is its stored round where it is valid, and otherwise the job's round minus ``D-1``, modulo 256.
 
 Status flags:
 
@@ -186,7 +188,7 @@ bit   meaning
 ===== =====================================================
 0     flood timed out (a label changed in step 24)
 1     peel unfinished after 24 levels
-5:2   valid layers, bit ``2 + L`` for layer ``L``
+5:2   valid layers, bit ``2 + L`` for layer ``L`` (bit 5 is 0 at ``D = 3``)
 6     a held layer was stale
 ===== =====================================================
 
@@ -209,7 +211,8 @@ Tile
 ----
 
 The tile holds ``tile_ctrl``, ``window_loader``, ``st_array`` (``D`` x 120 ``st_cell``), ``commit_unit`` and ``result_buffer``.
-A ``st_cell`` holds one stabilizer of one layer: its parity, label, parent, done and paired flags.
+A ``st_cell`` holds one stabilizer of one layer: its parity, label (only the bits that its own number needs, since labels only fall), a one-hot parent over the directions that have an edge, a ready flag (every child done, which is done one level ahead) and a marked flag (parity passed over the parent edge).
+Pairing by the local rules exists only within their clock, and the masks are written straight into the result buffer.
 The erasure flags and stored round numbers of each layer are kept in the array beside the cells.
 
 Job sequence and cycle budget
@@ -222,13 +225,13 @@ The tile raises ``job_ready`` only when it is idle and its result buffer has roo
 phase                                        cycles   notes
 =========================================== ======== ====================================
 accept, first read issued                    1
-load (four reads, SRAM latency, port flop)   6        one layer a clock into the array
+load (D reads, SRAM latency, port flop)      D + 2    one layer a clock into the array
 flood                                        up to 24 stops early when no label moves
 peel                                         up to 8  three levels a clock
-local rules                                  1
-commit                                       1        result written to the result buffer
-write-back                                   3        layers 1, 2, 3
-total                                        44       of the 48 allowed
+local rules                                  1        masks written to the result buffer
+commit                                       1        other result fields
+write-back                                   D - 1    layers 1 to D-1
+total                                        2D + 36  42 at D = 3, 44 at D = 4, of the 48 allowed
 =========================================== ======== ====================================
 
 The tile drives ``mem_req``, ``mem_we``, ``mem_addr`` and ``mem_wdata`` from flops.
@@ -238,14 +241,34 @@ A write-back slot whose layer is not valid issues no write.
 ``job_done`` is a one-clock pulse in the last write-back cycle, and the top releases the patch's ingress hold on it.
 ``stat_valid`` rises with ``job_done``.
 
-The flood's early stop is detected one clock after the quiet step, and that clock counts within the 24.
-The peel ends as soon as every cell is done.
+The job fields are registered at the accepting edge.
+Layer ``L``'s read is on the SRAM pins in clock ``L+1`` after acceptance and enters the array at the end of clock ``L+3``.
+The flood takes the first quiet step plus one clocks, at most 24, since movement is kept in one flag per plaquette row and read in the next clock.
+The peel ends with the clock after whose three levels every cell is done, so it takes ``ceil(levels/3)`` clocks, at most 8.
+``job_ready`` rises in the last write-back clock, together with ``job_done``, if the result buffer has room, which gives ``2D + 36`` clocks from job to job.
+The counts are loaded at the end of the first write-back clock, and ``stat_valid`` is the same flop as ``job_done``.
+``rst_n`` is registered once in the tile, so the tile's reset acts and releases one clock late.
+``mem_we`` is raised only with ``mem_req``, and ``mem_addr`` and ``mem_wdata`` hold their last value between accesses.
+A ``job_held`` of 0 makes every layer invalid.
 
 Cell count and window depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window depth is a parameter of the tile, and we plan ``D = 4``.
-The count of the first synthesis and the decision that follows are recorded in runs/ and below.
+The window depth is a parameter of the tile (``WINDOW_DEPTH`` in the tile package), and the architecture accepts 3 to 5.
+The plan was ``D = 4`` at about 24,000 cells a tile.
+The first synthesis of the whole tile at the slow corner, with scan-ready flops, inferred clock gates and registers kept, gave these counts:
+
+===== ======== ======= ============ =========== ===============
+D     cells    flops   clock gates  cell area   flops gated
+===== ======== ======= ============ =========== ===============
+4     66,746   7,753   1,517        8,505 um2   99.6%
+3     50,097   6,191   1,201        6,455 um2   99.6%
+===== ======== ======= ============ =========== ===============
+
+Both are far above the estimate, and ``D = 5`` would need a deeper memory, so we build ``D = 3``, the depth nearest to the estimate.
+Most of a cell is the flood step (a minimum of four labels and the own label in one clock) and the three unrolled peel levels, about 100 cells for each of the ``120 D`` cells.
+A defect now waits at most three accepted rounds for a partner, and the job takes 42 cycles.
+The run record of the first synthesis is in runs/.
 
 Top level
 ---------
@@ -264,7 +287,7 @@ For the beat at the head of the buffer, with patch ``p`` and round ``r``, the de
 #. If the write buffer of tile ``p mod 8`` is full, the beat waits.
 #. Otherwise the beat is accepted. If ``p`` holds rounds and ``(r - last) mod 256`` is 2 or more, a gap is counted.
 
-An accepted beat is written to slot ``count mod 4`` of the patch, ``last`` becomes ``r``, ``count`` increments and ``held`` becomes ``min(held + 1, 4)``.
+An accepted beat is written to slot ``count mod 4`` of the patch, ``last`` becomes ``r``, ``count`` increments and ``held`` becomes ``min(held + 1, D)``.
 The job is queued only when the word has been written into the SRAM itself, on the port's write-done.
 
 Scheduler
@@ -277,7 +300,7 @@ field      bits  meaning
 ========== ===== =================================================
 last       8     last accepted round number
 count      2     accepted rounds modulo 4 (the next slot)
-held       3     rounds held, 0 to 4
+held       3     rounds held, 0 to ``D``
 busy       1     a beat accepted and its job not yet done
 drain      2     drain jobs still to run
 ========== ===== =================================================
@@ -288,11 +311,11 @@ A tile's queue is served in order, one job at a time.
 Drains
 ~~~~~~
 
-When a patch that holds rounds is disabled, and for every patch that holds rounds when BIST is started, the scheduler runs three drain jobs for it, so that the unpaired defects of its last three rounds still reach the global decoder.
+When a patch that holds rounds is disabled, and for every patch that holds rounds when BIST is started, the scheduler runs ``D-1`` drain jobs for it (two at ``D = 3``), so that the unpaired defects of its last rounds still reach the global decoder.
 A drain writes an empty word (no detection events, no erasures, the patch number and the round ``last + 1``) through the same write buffer as a beat, and then queues a normal job.
-``last`` moves on with each drain, so the three drains carry ``last + 1``, ``last + 2`` and ``last + 3``.
+``last`` moves on with each drain, so the drains carry ``last + 1``, ``last + 2`` and so on.
 Drains are not counted as drops, repeats or gaps.
-After the third drain the patch's ``count``, ``held`` and ``last`` are cleared.
+After the last drain the patch's ``count``, ``held`` and ``last`` are cleared.
 The patch is busy while it drains.
 Enabling a patch whose ``held`` is 0 starts it clean. Enabling one that is still draining takes effect on the enable at once, and its beats wait until the drain ends.
 
@@ -328,6 +351,7 @@ The core side performs the access when it sees the request, and returns read dat
 ``apb_pready`` stays low until the acknowledge arrives.
 
 The APB side raises a request only when it sees the acknowledge low, and not before two ``pclk`` cycles after its reset ends, so that the acknowledge synchronizer holds a true value.
+It starts an access on ``apb_psel`` and ``apb_penable`` both high, so an access whose setup phase fell in the last cycles of the APB reset is still served, only later.
 The register map is in the interface specification.
 
 Memory BIST
@@ -360,7 +384,9 @@ Clock gates pass the clock while their domain is in reset.
 
 A core reset alone clears the ingress, the scheduler (every patch disabled, with nothing held), the tiles, the egress, the counters and BIST, and any result in flight is lost.
 SRAM contents stay, but nothing held refers to them.
-An APB access in flight is carried out once after the core reset ends, on the core's reset state.
+An APB access that has not yet completed on the bus (``apb_pready`` not yet given) when the core reset asserts is carried out once after the core reset ends, on the core's reset state.
+One that completed before it is undone by the reset like any other core state.
+The core side's read data register has no reset, so that a read acknowledged just before a core reset still returns the value served.
 
 An APB reset alone clears the APB side.
 A request already raised is carried out by the core, whose state it changes as usual, and the acknowledge is then dropped unseen.

@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lattice
 from lattice import QUBITS, STABILIZERS, qubit_index, stabilizer_index
-from pdec_model import PATCHES, Predecoder, make_word, tile_of
+from pdec_model import DEPTH, PATCHES, Predecoder, make_word, tile_of
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 ALL_PATCHES = (1 << PATCHES) - 1
@@ -83,11 +83,11 @@ def coverage(block):
     reached = [set() for _ in range(8)]
     for job in block.jobs:
         labels = job.result.labels
-        for layer in range(4):
+        for layer in range(DEPTH):
             for s in range(STABILIZERS):
                 if labels[layer][s] != lattice.NODE[s]:
                     reached[tile_of(job.patch)].add((layer, s))
-    return [len(cells) / (4 * STABILIZERS) for cells in reached]
+    return [len(cells) / (DEPTH * STABILIZERS) for cells in reached]
 
 
 # TRAFFIC

@@ -6,7 +6,8 @@ from lattice import (BOUNDARY, BOUNDARY_DIRECTIONS, EDGES, NEIGHBOUR, NODE, QUBI
 PATCHES = 128
 TILES = 8
 ENTRIES = PATCHES // TILES
-DEPTH = 4
+DEPTH = 3
+SLOTS = 4
 FLOOD_STEPS = 24
 PEEL_LEVELS = 24
 COUNTER_MASK = 0xFFFFFFFF
@@ -57,7 +58,7 @@ def entry_of(patch):
 
 
 def slot_address(patch, slot):
-    return 4 * entry_of(patch) + (slot % 4)
+    return SLOTS * entry_of(patch) + (slot % SLOTS)
 
 
 def bits_of(value, width):
@@ -110,7 +111,7 @@ class WindowResult:
 
 
 def decode_window(words, patch, round_number, held):
-    """Decode one job. words holds the four SRAM words in layer order, layer 0 the oldest."""
+    """Decode one job. words holds the DEPTH SRAM words in layer order, layer 0 the oldest."""
     assert len(words) == DEPTH and 1 <= held <= DEPTH
 
     # LOAD
@@ -301,7 +302,7 @@ COUNTER_NAMES = [name for tile in range(TILES)
 class Predecoder:
     enables: list = field(default_factory=lambda: [False] * PATCHES)
     patches: list = field(default_factory=lambda: [PatchState() for _ in range(PATCHES)])
-    memory: list = field(default_factory=lambda: [[0] * (4 * ENTRIES) for _ in range(TILES)])
+    memory: list = field(default_factory=lambda: [[0] * (SLOTS * ENTRIES) for _ in range(TILES)])
     results: dict = field(default_factory=lambda: {patch: [] for patch in range(PATCHES)})
     jobs: list = field(default_factory=list)
     counters: dict = field(default_factory=lambda: dict.fromkeys(COUNTER_NAMES, 0))
@@ -330,7 +331,7 @@ class Predecoder:
             if self.patches[patch].held:
                 self.drain(patch)
         # March C- ends on a read of zeros, so every word is left at zero
-        self.memory = [[0] * (4 * ENTRIES) for _ in range(TILES)]
+        self.memory = [[0] * (SLOTS * ENTRIES) for _ in range(TILES)]
 
     def reset(self):
         self.enables = [False] * PATCHES
@@ -357,24 +358,24 @@ class Predecoder:
         return "accept"
 
     def drain(self, patch):
-        for _ in range(3):
+        for _ in range(DEPTH - 1):
             state = self.patches[patch]
             self.accept(patch, make_word(0, 0, patch, state.last + 1), drain=True)
         self.patches[patch] = PatchState()
 
     def accept(self, patch, word, drain):
         state = self.patches[patch]
-        slot = state.count % 4
+        slot = state.count % SLOTS
         self.memory[tile_of(patch)][slot_address(patch, slot)] = word
         state.last = word_round(word)
-        state.count = (state.count + 1) % 4
+        state.count = (state.count + 1) % SLOTS
         state.held = min(state.held + 1, DEPTH)
         self.run_job(patch, state.last, slot, state.held, drain)
 
     # TILE
     def run_job(self, patch, round_number, slot, held, drain):
         memory = self.memory[tile_of(patch)]
-        layer_slots = [(slot - (DEPTH - 1) + layer) % 4 for layer in range(DEPTH)]
+        layer_slots = [(slot - (DEPTH - 1) + layer) % SLOTS for layer in range(DEPTH)]
         words = [memory[slot_address(patch, layer_slot)] for layer_slot in layer_slots]
         result = decode_window(words, patch, round_number, held)
         for layer, word in result.writes:

@@ -24,7 +24,7 @@ def qubits(*positions):
 
 
 def window(layers, patch=3, held=None):
-    """layers: four (events, erasures, round) tuples or None, oldest first."""
+    """layers: DEPTH (events, erasures, round) tuples or None, oldest first."""
     words = []
     for layer in layers:
         if layer is None:
@@ -137,7 +137,7 @@ class AccountingTest(unittest.TestCase):
         self.assertEqual(result.beats[1] & ((1 << 121) - 1), z_correction)
         self.assertEqual(result.beats[2] & ((1 << 120) - 1), result.residual[0])
         self.assertEqual(result.beats[2] >> 120, result.layer0_round)
-        self.assertEqual(result.layer0_round, word_round(words[0]) if result.valid[0] else (round_number - 3) % 256)
+        self.assertEqual(result.layer0_round, word_round(words[0]) if result.valid[0] else (round_number - (DEPTH - 1)) % 256)
         self.assertEqual((result.beats[1] >> 123) & 15, sum(int(valid) << layer for layer, valid in enumerate(result.valid)))
 
         before = sum(bin(value).count("1") for value in result.events)
@@ -165,24 +165,25 @@ class ReviewCaseTest(unittest.TestCase):
     def test_loop_with_two_defects(self):
         """N is the root. S sees N's label from W (NW) and E (NE) in step 2, and NW wins the tie,
         so the parity of S runs S-W-N and the west side (3,4), (4,4) is marked."""
-        result = window([None, None, None, (stabilizers((3, 5), (5, 5)), self.LOOP, 7)])
+        result = window([None, None, (stabilizers((3, 5), (5, 5)), self.LOOP, 7)])
         self.assertEqual(result.z_correction, qubits((3, 4), (4, 4)))
         self.assertEqual(result.x_correction, 0)
-        self.assertEqual(result.residual, [0, 0, 0, 0])
-        self.assertEqual(result.parents[3][stabilizer_index(5, 5)], NW)
-        self.assertEqual(result.parents[3][stabilizer_index(4, 4)], NE)
-        self.assertEqual(result.parents[3][stabilizer_index(4, 6)], NW)
-        self.assertEqual(result.parents[3][stabilizer_index(3, 5)], 0)
+        self.assertEqual(result.residual, [0, 0, 0])
+        self.assertEqual(result.parents[2][stabilizer_index(5, 5)], NW)
+        self.assertEqual(result.parents[2][stabilizer_index(4, 4)], NE)
+        self.assertEqual(result.parents[2][stabilizer_index(4, 6)], NW)
+        self.assertEqual(result.parents[2][stabilizer_index(3, 5)], 0)
         self.assertEqual((result.flood_steps, result.peel_levels), (3, 3))
         self.assertEqual((result.counts.flood, result.counts.local, result.counts.unpaired), (2, 0, 0))
-        self.assertEqual(result.status, 0b0100000)
+        self.assertEqual(result.status, 0b0010000)
+        self.assertEqual(result.beats[2], 5 << 120)
 
     def test_lone_defect_on_loop(self):
         """The lone defect at S moves to the root N along the west side and leaves as unpaired from layer 0."""
         quiet = (0, 0)
-        result = window([(stabilizers((5, 5)), self.LOOP, 40), quiet + (41,), quiet + (42,), quiet + (43,)])
+        result = window([(stabilizers((5, 5)), self.LOOP, 40), quiet + (41,), quiet + (42,)])
         self.assertEqual(result.z_correction, qubits((3, 4), (4, 4)))
-        self.assertEqual(result.residual, [stabilizers((3, 5)), 0, 0, 0])
+        self.assertEqual(result.residual, [stabilizers((3, 5)), 0, 0])
         self.assertEqual(result.unpaired, stabilizers((3, 5)))
         self.assertEqual(result.beats[2], stabilizers((3, 5)) | 40 << 120)
         self.assertEqual((result.counts.flood, result.counts.local, result.counts.unpaired), (0, 0, 1))
@@ -191,108 +192,129 @@ class ReviewCaseTest(unittest.TestCase):
         """Chain (2,2)-(3,3)-(4,4)-(5,5)-(6,6) rooted at (2,2). (6,6) pushes its parity to (5,5), which
         passes it on to clear (4,4). The defect at the root stays."""
         line = qubits((2, 2), (3, 3), (4, 4), (5, 5))
-        result = window([None, None, None, (stabilizers((2, 2), (4, 4), (6, 6)), line, 9)])
+        result = window([None, None, (stabilizers((2, 2), (4, 4), (6, 6)), line, 9)])
         self.assertEqual(result.z_correction, qubits((4, 4), (5, 5)))
-        self.assertEqual(result.residual[3], stabilizers((2, 2)))
+        self.assertEqual(result.residual, [0, 0, stabilizers((2, 2))])
         self.assertEqual(result.peel_levels, 5)
         self.assertEqual((result.counts.flood, result.counts.local), (2, 0))
 
     def test_chain_to_boundary(self):
         """Erased diagonal from (4,4) to the corner qubit (0,0), so the whole chain roots at the
-        west boundary, even in layer 3 where the local boundary rule is off."""
+        west boundary, even in the newest layer 2 where the local boundary rule is off."""
         chain = qubits((0, 0), (1, 1), (2, 2), (3, 3))
-        result = window([None, None, None, (stabilizers((4, 4)), chain, 100)])
+        result = window([None, None, (stabilizers((4, 4)), chain, 100)])
         self.assertEqual(result.z_correction, chain)
-        self.assertEqual(result.residual[3], 0)
+        self.assertEqual(result.residual, [0, 0, 0])
         for position in ((1, 1), (2, 2), (3, 3), (4, 4)):
-            self.assertEqual(result.labels[3][stabilizer_index(*position)], 0)
-            self.assertEqual(result.parents[3][stabilizer_index(*position)], NW)
+            self.assertEqual(result.labels[2][stabilizer_index(*position)], 0)
+            self.assertEqual(result.parents[2][stabilizer_index(*position)], NW)
         self.assertEqual(result.counts.flood, 1)
 
     def test_erased_stretch_between_like_boundaries(self):
         """Row 5 erased from column 1 to 9. The end cells (5,1) and (6,10) each have a boundary edge
-        and no defect neighbour, yet the flood pairs them through the nine erased qubits first."""
+        and no defect neighbour in layer 1, where the boundary rule applies, yet the flood pairs them
+        through the nine erased qubits first."""
         stretch = qubits(*[(5, column) for column in range(1, 10)])
-        result = window([None, None, (stabilizers((5, 1), (6, 10)), stretch, 3), (0, 0, 4)])
+        result = window([None, (stabilizers((5, 1), (6, 10)), stretch, 3), (0, 0, 4)])
         self.assertEqual(result.z_correction, stretch)
-        self.assertEqual(result.residual, [0, 0, 0, 0])
+        self.assertEqual(result.residual, [0, 0, 0])
         self.assertEqual((result.counts.flood, result.counts.local), (2, 0))
 
     def test_fully_erased_row(self):
         """Row 5 fully erased. The defect at (5,5) is five edges from the west boundary and six from
         the east, gets label 0 from the west in step 5 and marks (5,0) to (5,4) only."""
         row = qubits(*[(5, column) for column in range(11)])
-        result = window([None, (0, 0, 20), (stabilizers((5, 5)), row, 21), (0, 0, 22)])
+        result = window([(0, 0, 20), (stabilizers((5, 5)), row, 21), (0, 0, 22)])
         self.assertEqual(result.z_correction, qubits(*[(5, column) for column in range(5)]))
-        self.assertEqual(result.parents[2][stabilizer_index(5, 5)], SW)
-        self.assertEqual(result.parents[2][stabilizer_index(6, 6)], NE)
-        self.assertEqual(result.residual, [0, 0, 0, 0])
+        self.assertEqual(result.parents[1][stabilizer_index(5, 5)], SW)
+        self.assertEqual(result.parents[1][stabilizer_index(6, 6)], NE)
+        self.assertEqual(result.residual, [0, 0, 0])
 
     def test_fully_erased_column(self):
         """The same in the Z graph. Column 4 fully erased, the defect at (5,4) is five edges from the
         north boundary and six from the south, so (0,4) to (4,4) take an X correction."""
         column = qubits(*[(row, 4) for row in range(11)])
-        result = window([None, None, None, (stabilizers((5, 4)), column, 1)])
+        result = window([None, None, (stabilizers((5, 4)), column, 1)])
         self.assertEqual(result.x_correction, qubits(*[(row, 4) for row in range(5)]))
         self.assertEqual(result.z_correction, 0)
-        self.assertEqual(result.residual, [0, 0, 0, 0])
+        self.assertEqual(result.residual, [0, 0, 0])
 
     def test_round_gap_cuts_time_edges(self):
-        """Rounds 10, 11, 13, 14. (5,5) in rounds 10 and 11 and (3,7) in rounds 13 and 14 pair in time
-        with no mark. (7,7) in rounds 11 and 13 is cut by the gap and stays in both layers."""
+        """Rounds 10, 11, 13. (5,5) in rounds 10 and 11 pairs in time with no mark. (7,7) in rounds 11
+        and 13 is cut by the gap and stays in both layers. One job later the window is 11, 13, 14, the
+        (7,7) of round 11 leaves as unpaired, and (3,7) in rounds 13 and 14 pairs in time."""
         a, b, c = stabilizers((5, 5)), stabilizers((7, 7)), stabilizers((3, 7))
-        result = window([(a, 0, 10), (a | b, 0, 11), (b | c, 0, 13), (c, 0, 14)])
-        self.assertEqual(result.time_edges, [True, False, True])
-        self.assertEqual(result.residual, [0, b, b, 0])
-        self.assertEqual(result.time_marks, [a, 0, c])
+        result = window([(a, 0, 10), (a | b, 0, 11), (b, 0, 13)])
+        self.assertEqual(result.time_edges, [True, False])
+        self.assertEqual(result.residual, [0, b, b])
+        self.assertEqual(result.time_marks, [a, 0])
         self.assertEqual(result.x_correction | result.z_correction, 0)
-        self.assertEqual((result.counts.flood, result.counts.local, result.counts.unpaired), (0, 4, 0))
-        self.assertEqual([word_events(word) for _, word in result.writes], [b, b, 0])
+        self.assertEqual((result.counts.flood, result.counts.local, result.counts.unpaired), (0, 2, 0))
+        self.assertEqual([word_events(word) for _, word in result.writes], [b, b])
+
+        result = window([(b, 0, 11), (b | c, 0, 13), (c, 0, 14)])
+        self.assertEqual(result.time_edges, [False, True])
+        self.assertEqual(result.residual, [b, b, 0])
+        self.assertEqual(result.time_marks, [0, c])
+        self.assertEqual(result.beats[2], b | 11 << 120)
+        self.assertEqual((result.counts.flood, result.counts.local, result.counts.unpaired), (0, 2, 1))
+        self.assertEqual([word_events(word) for _, word in result.writes], [b, 0])
 
     def test_round_wrap_keeps_time_edges(self):
+        """(6,3) in rounds 255 and 0 pairs in time across the wrap. With layer 0 empty, beat 3 carries
+        the job's round minus 2, which also wraps."""
         a = stabilizers((6, 3))
-        result = window([(0, 0, 254), (0, 0, 255), (a, 0, 0), (a, 0, 1)])
-        self.assertEqual(result.time_edges, [True, True, True])
-        self.assertEqual(result.residual, [0, 0, 0, 0])
-        self.assertEqual(result.beats[2] >> 120, 254)
+        result = window([(a, 0, 255), (a, 0, 0), (0, 0, 1)])
+        self.assertEqual(result.time_edges, [True, True])
+        self.assertEqual(result.time_marks, [a, 0])
+        self.assertEqual(result.residual, [0, 0, 0])
+        self.assertEqual(result.beats[2], 255 << 120)
+        young = window([None, (0, 0, 0), (0, 0, 1)])
+        self.assertEqual(young.valid, [False, True, True])
+        self.assertEqual(young.beats[2], 255 << 120)
 
     def test_stale_layer(self):
         """Layer 2 carries another patch number, so its defect and erasures are ignored, no time edge
-        touches it, it is not written back, and status shows layers 0, 1, 3 valid and bit 6."""
+        touches it, it is not written back, and status shows layers 0 and 2 valid and bit 6. With the
+        right patch number the two defects pair in time."""
         a = stabilizers((5, 5))
-        layers = [(0, 0, 20), (0, 0, 21), (a, qubits((9, 3), (9, 4)), 22, 99), (a, 0, 23)]
+        layers = [(0, 0, 21), (a, qubits((9, 3), (9, 4)), 22, 99), (a, 0, 23)]
         result = window(layers)
-        self.assertEqual(result.valid, [True, True, False, True])
-        self.assertEqual(result.status, 0b1101100)
-        self.assertEqual(result.time_edges, [True, False, False])
-        self.assertEqual(result.residual, [0, 0, 0, a])
-        self.assertEqual([layer for layer, _ in result.writes], [1, 3])
-        fresh = window(layers[:2] + [(a, qubits((9, 3), (9, 4)), 22), (a, 0, 23)])
-        self.assertEqual(fresh.residual, [0, 0, 0, 0])
-        self.assertEqual(fresh.status, 0b0111100)
+        self.assertEqual(result.valid, [True, False, True])
+        self.assertEqual(result.status, 0b1010100)
+        self.assertEqual(result.time_edges, [False, False])
+        self.assertEqual(result.residual, [0, 0, a])
+        self.assertEqual([layer for layer, _ in result.writes], [2])
+        fresh = window(layers[:1] + [(a, qubits((9, 3), (9, 4)), 22), (a, 0, 23)])
+        self.assertEqual(fresh.residual, [0, 0, 0])
+        self.assertEqual(fresh.time_marks, [0, a])
+        self.assertEqual(fresh.status, 0b0011100)
 
 
 class LocalRuleTest(unittest.TestCase):
     def test_boundary_rule_not_in_newest_layer(self):
         corner = stabilizers((1, 1))
-        newest = window([None, None, (0, 0, 5), (corner, 0, 6)])
-        self.assertEqual(newest.residual[3], corner)
+        newest = window([None, (0, 0, 5), (corner, 0, 6)])
+        self.assertEqual(newest.residual, [0, 0, corner])
         self.assertEqual(newest.z_correction, 0)
-        older = window([None, None, (corner, 0, 5), (0, 0, 6)])
-        self.assertEqual(older.residual, [0, 0, 0, 0])
+        older = window([None, (corner, 0, 5), (0, 0, 6)])
+        self.assertEqual(older.residual, [0, 0, 0])
         self.assertEqual(older.z_correction, qubits((0, 0)))
+        oldest = window([(corner, 0, 4), (0, 0, 5), (0, 0, 6)])
+        self.assertEqual(oldest.residual, [0, 0, 0])
+        self.assertEqual(oldest.z_correction, qubits((0, 0)))
 
     def test_z_graph_boundary_pair(self):
-        result = window([(stabilizers((1, 2)), 0, 5), (0, 0, 6), (0, 0, 7), (0, 0, 8)])
+        result = window([(stabilizers((1, 2)), 0, 5), (0, 0, 6), (0, 0, 7)])
         self.assertEqual(result.x_correction, qubits((0, 1)))
         self.assertEqual(result.z_correction, 0)
 
     def test_space_pair_and_crowded_line(self):
-        pair = window([None, None, None, (stabilizers((5, 5), (6, 6)), 0, 1)])
+        pair = window([None, None, (stabilizers((5, 5), (6, 6)), 0, 1)])
         self.assertEqual(pair.z_correction, qubits((5, 5)))
-        self.assertEqual(pair.residual[3], 0)
-        crowded = window([None, None, None, (stabilizers((5, 5), (6, 6), (7, 7)), 0, 1)])
-        self.assertEqual(crowded.residual[3], stabilizers((5, 5), (6, 6), (7, 7)))
+        self.assertEqual(pair.residual, [0, 0, 0])
+        crowded = window([None, None, (stabilizers((5, 5), (6, 6), (7, 7)), 0, 1)])
+        self.assertEqual(crowded.residual, [0, 0, stabilizers((5, 5), (6, 6), (7, 7))])
         self.assertEqual(crowded.z_correction, 0)
 
 
@@ -305,9 +327,9 @@ class FloodLimitTest(unittest.TestCase):
 
     def snake(self, cells, far_end):
         path = self.SNAKE + [(5, column) for column in range(1, cells)]
-        result = window([None, None, None, (stabilizers((1, 1), far_end), qubits(*path), 7)])
+        result = window([None, None, (stabilizers((1, 1), far_end), qubits(*path), 7)])
         self.assertEqual(result.z_correction, qubits(*[position for position in path if position != (3, 1)]))
-        self.assertEqual(result.residual[3], 0)
+        self.assertEqual(result.residual, [0, 0, 0])
         return result
 
     def test_twenty_three_hops_finish(self):
@@ -335,8 +357,11 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual((counters["DROPS"], counters["REPEATS"], counters["GAPS"]), (1, 3, 3))
         self.assertEqual(counters["TILE5_RESULTS"], 8)
         self.assertEqual([job.slot for job in block.jobs], [0, 1, 2, 3, 0, 1, 2, 3])
-        self.assertEqual([job.held for job in block.jobs], [1, 2, 3, 4, 1, 2, 3, 4])
-        self.assertEqual(block.jobs[6].result.time_edges, [False, True, True])
+        self.assertEqual([job.held for job in block.jobs], [1, 2, 3, 3, 1, 2, 3, 3])
+        self.assertEqual(block.jobs[3].result.time_edges, [True, False])
+        self.assertEqual(block.jobs[6].result.time_edges, [True, True])
+        self.assertEqual(block.jobs[7].result.time_edges, [True, False])
+        self.assertEqual([job.result.layer0_round for job in block.jobs], [198, 69, 200, 71, 252, 253, 254, 255])
 
     def test_slots_follow_accepted_count(self):
         block = Predecoder()
@@ -346,6 +371,10 @@ class SequenceTest(unittest.TestCase):
             block.ingress(make_word(1 << 50, 0, patch, round_number))
         rounds = [word_round(block.memory[patch % 8][slot_address(patch, slot)]) for slot in range(4)]
         self.assertEqual(rounds, [17, 11, 15, 16])
+        self.assertEqual([job.slot for job in block.jobs], [0, 1, 2, 3, 0])
+        self.assertEqual([job.result.layer0_round for job in block.jobs], [8, 9, 10, 11, 15])
+        self.assertEqual(block.jobs[-1].result.valid, [True, True, True])
+        self.assertEqual(block.jobs[-1].result.time_edges, [True, True])
 
     def test_drain(self):
         block = Predecoder()
@@ -356,11 +385,14 @@ class SequenceTest(unittest.TestCase):
         block.ingress(make_word(0, 0, patch, 251))
         block.write_enables(0)
         results = block.results[patch]
-        self.assertEqual(len(results), 5)
-        self.assertEqual([job.round_number for job in block.jobs], [250, 251, 252, 253, 254])
-        self.assertEqual([job.drain for job in block.jobs], [False, False, True, True, True])
-        self.assertEqual([beat3 >> 120 for _, _, beat3 in results], [247, 248, 249, 250, 251])
-        self.assertEqual(results[3][2], lone | 250 << 120)
+        self.assertEqual(len(results), 4)
+        self.assertEqual([job.round_number for job in block.jobs], [250, 251, 252, 253])
+        self.assertEqual([job.drain for job in block.jobs], [False, False, True, True])
+        self.assertEqual([job.held for job in block.jobs], [1, 2, 3, 3])
+        self.assertEqual([beat3 >> 120 for _, _, beat3 in results], [248, 249, 250, 251])
+        self.assertEqual(results[2][2], lone | 250 << 120)
+        self.assertEqual(results[3][2], 251 << 120)
+        self.assertEqual([(beat2 >> 123) & 15 for _, beat2, _ in results], [0b100, 0b110, 0b111, 0b111])
         self.assertEqual(block.patches[patch].held, 0)
         self.assertEqual(block.patches[patch].last, 0)
         self.assertEqual(block.patches[patch].count, 0)
@@ -370,7 +402,26 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(block.jobs[-1].held, 1)
         counters = dict(zip(COUNTER_NAMES, block.counter_values()))
         self.assertEqual(counters["TILE1_UNPAIRED"], 1)
-        self.assertEqual(counters["TILE1_RESULTS"], 6)
+        self.assertEqual(counters["TILE1_RESULTS"], 5)
+
+    def test_timed_out_path_in_every_job_of_its_round(self):
+        """The write-back keeps the erasures, so the 24-hop path of round 101 times out again in each
+        job whose window holds it (rounds 101, 102 and 103) and in no other."""
+        block = Predecoder()
+        patch = 45
+        block.write_enables(1 << patch)
+        short = FloodLimitTest.SNAKE + [(5, column) for column in range(1, 6)]
+        long = FloodLimitTest.SNAKE + [(5, column) for column in range(1, 7)]
+        block.ingress(make_word(stabilizers((1, 1), (6, 6)), qubits(*short), patch, 100))
+        block.ingress(make_word(stabilizers((1, 1), (5, 7)), qubits(*long), patch, 101))
+        for round_number in (102, 103, 104):
+            block.ingress(make_word(0, 0, patch, round_number))
+        block.write_enables(0)
+        self.assertEqual([job.round_number for job in block.jobs], [100, 101, 102, 103, 104, 105, 106])
+        self.assertEqual([job.result.status & 3 for job in block.jobs], [0, 3, 3, 3, 0, 0, 0])
+        self.assertEqual([job.result.unpaired for job in block.jobs], [0] * 7)
+        counters = dict(zip(COUNTER_NAMES, block.counter_values()))
+        self.assertEqual(counters["TILE5_TIMEOUTS"], 3)
 
     def test_disabled_without_rounds_does_not_drain(self):
         block = Predecoder()
@@ -384,7 +435,10 @@ class SequenceTest(unittest.TestCase):
         block.write_enables(1 << 40 | 1 << 41)
         block.ingress(make_word(1 << 7, 0, 40, 9))
         block.start_bist()
-        self.assertEqual([job.round_number for job in block.jobs], [9, 10, 11, 12])
+        self.assertEqual([job.round_number for job in block.jobs], [9, 10, 11])
+        self.assertEqual([job.drain for job in block.jobs], [False, True, True])
+        self.assertEqual(block.jobs[-1].result.beats[2], 9 << 120)
+        self.assertEqual(block.patches[41].held, 0)
         self.assertEqual(block.patches[40].held, 0)
         self.assertEqual(block.enable_mask(), 1 << 40 | 1 << 41)
         self.assertEqual(block.memory[0], [0] * 64)
@@ -412,8 +466,22 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(len(counts), 43)
                 self.assertEqual(sum(counts[5 * tile] for tile in range(8)), config[2])
                 self.assertIn(config[3], (0, 1))
+
+                # every enabled patch holds rounds at the flush and drains DEPTH - 1 times
+                accepted = config[1] - counts[40] - counts[41]
+                self.assertEqual(config[2], accepted + config[3] * (DEPTH - 1) * bin(config[0]).count("1"))
         idle_counts = read_hex(os.path.join(CASES, "idle"), "counts.hex", 8)
         self.assertEqual(idle_counts[40], 384)
+        sizes = {name: read_hex(os.path.join(CASES, name), "config.hex", 32)[1:3] for name in names}
+        self.assertEqual(sizes, {"idle": [384, 0], "half": [640, 448], "full": [640, 896],
+                                 "errors": [324, 247], "review": [30, 42]})
+
+    def test_review_timeouts(self):
+        """Patch 45 sends rounds 100 to 104 and drains 105 and 106. Only the three jobs whose window
+        holds the 24-hop path of round 101 carry status bits 0 and 1."""
+        expect = read_hex(os.path.join(CASES, "review"), "expect.hex", 96)
+        status = [(result >> 249) & 3 for result in expect if (result >> 121) & 0x7F == 45]
+        self.assertEqual(status, [0, 3, 3, 3, 0, 0, 0])
 
 
 def read_hex(folder, name, digits):
