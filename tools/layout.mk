@@ -1,0 +1,125 @@
+# LAYOUT
+# Every stage runs in the router with four threads and saves its database and a DEF.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_DIR := $(BUILD_DIR)/layout
+TILE_LAYOUT := $(LAYOUT_DIR)/pdec_tile
+TOP_LAYOUT := $(LAYOUT_DIR)/pdec_top
+PNR := laypnr -no_init -no_splash -threads 4 -exit
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+CORNERS := slow typical fast
+
+TILE_NETLIST ?= $(SYNTH_DIR)/pdec_tile/synth.v
+TOP_NETLIST ?= $(SYNTH_DIR)/pdec_top/synth.v
+TILE_SDC := constraints/pdec_tile.sdc
+TOP_SDC := constraints/pdec_top.sdc
+TILE_LEF := $(TILE_LAYOUT)/pdec_tile.lef
+TILE_PLACED_DEF := $(TILE_LAYOUT)/tile_place.def
+TILE_PLACED_NETLIST := $(TILE_LAYOUT)/tile_place.v
+TILE_SLOW_LIB := $(TILE_LAYOUT)/pdec_tile_slow.lib
+TOP_PLACED_DEF := $(TOP_LAYOUT)/top_place.def
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+# run_stage: folder, script, log name, environment
+define run_stage
+	mkdir -p $(1)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(1) $(4) $(PNR) $(2) > $(1)/$(3).log 2>&1 \
+	    || (tail -30 $(1)/$(3).log; exit 1)
+endef
+
+# TILE
+.PHONY: floorplan-tile pdn-tile scan-tile place-tile ir-tile views-tile abstract-tile picture-tile
+floorplan-tile: $(TILE_LAYOUT)/tile_floorplan.odb
+pdn-tile: $(TILE_LAYOUT)/tile_pdn.odb
+scan-tile: $(TILE_LAYOUT)/tile_scan.odb
+place-tile: $(TILE_LAYOUT)/tile_place.odb
+ir-tile: $(TILE_LAYOUT)/tile_ir.log
+views-tile: $(foreach corner,$(CORNERS),$(TILE_LAYOUT)/pdec_tile_$(corner).lib) $(TILE_LEF)
+abstract-tile: $(TILE_LEF)
+picture-tile: doc/pdec_tile.png
+
+$(TILE_LAYOUT)/tile_floorplan.odb: $(TILE_NETLIST) $(TILE_SDC) flow/tile_floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_floorplan.tcl,tile_floorplan,NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC))
+	grep -h "^tile outline\|^SRAM origin\|^pins:" $(@D)/tile_floorplan.log
+
+$(TILE_LAYOUT)/tile_pdn.odb: $(TILE_LAYOUT)/tile_floorplan.odb flow/tile_pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_pdn.tcl,tile_pdn,)
+
+$(TILE_LAYOUT)/tile_scan.odb: $(TILE_LAYOUT)/tile_pdn.odb flow/scan.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/scan.tcl,tile_scan,DESIGN=pdec_tile)
+	grep -h "^scan:" $(@D)/tile_scan.log
+
+$(TILE_LAYOUT)/tile_place.odb: $(TILE_LAYOUT)/tile_scan.odb $(TILE_SDC) flow/tile_place.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_place.tcl,tile_place,SDC=$(TILE_SDC))
+	grep -h "^tile " $(@D)/tile_place.log
+
+$(TILE_PLACED_DEF) $(TILE_PLACED_NETLIST): $(TILE_LAYOUT)/tile_place.odb
+
+$(TILE_LAYOUT)/tile_ir.log: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile_ir.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_ir.tcl,tile_ir.tmp,SDC=$(TILE_SDC))
+	mv $(@D)/tile_ir.tmp.log $@
+	grep -h "^IR " $@
+
+$(TILE_LAYOUT)/pdec_tile_%.lib: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile_views.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_views.tcl,tile_views_$*,SDC=$(TILE_SDC) CORNER=$*)
+
+$(TILE_LEF): $(TILE_LAYOUT)/tile_place.odb flow/tile_abstract.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_abstract.tcl,tile_abstract,)
+
+doc/pdec_tile.png: $(TILE_PLACED_DEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TILE_LAYOUT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=400 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(TILE_LAYOUT)/picture.log 2>&1 || (tail -20 $(TILE_LAYOUT)/picture.log; exit 1)
+
+# TOP
+.PHONY: floorplan-top pdn-top scan-top place-top ir-top picture-top
+floorplan-top: $(TOP_LAYOUT)/top_floorplan.odb
+pdn-top: $(TOP_LAYOUT)/top_pdn.odb
+scan-top: $(TOP_LAYOUT)/top_scan.odb
+place-top: $(TOP_LAYOUT)/top_place.odb
+ir-top: $(TOP_LAYOUT)/top_ir.log
+picture-top: doc/pdec_top.png
+
+TOP_TILE_VIEWS := TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_SLOW_LIB)
+
+$(TOP_LAYOUT)/top_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_SLOW_LIB) flow/top_floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_floorplan.tcl,top_floorplan,NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) $(TOP_TILE_VIEWS))
+	grep -h "^top outline\|^strip" $(@D)/top_floorplan.log
+
+$(TOP_LAYOUT)/top_pdn.odb: $(TOP_LAYOUT)/top_floorplan.odb flow/top_pdn.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_pdn.tcl,top_pdn,)
+
+$(TOP_LAYOUT)/top_scan.odb: $(TOP_LAYOUT)/top_pdn.odb flow/scan.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/scan.tcl,top_scan,DESIGN=pdec_top)
+	grep -h "^scan:" $(@D)/top_scan.log
+
+$(TOP_LAYOUT)/top_place.odb: $(TOP_LAYOUT)/top_scan.odb $(TOP_SDC) flow/top_place.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_place.tcl,top_place,SDC=$(TOP_SDC) $(TOP_TILE_VIEWS))
+	grep -h "^top " $(@D)/top_place.log
+
+$(TOP_PLACED_DEF): $(TOP_LAYOUT)/top_place.odb
+
+# The router cannot give the tiles and SRAMs their power for the drop
+# analysis, so OpenROAD runs this step on the placed DEF.
+$(TOP_LAYOUT)/top_ir.log: $(TOP_PLACED_DEF) $(TILE_LEF) $(TILE_LAYOUT)/pdec_tile_typical.lib flow/top_ir.tcl $(FLOW_COMMON)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TOP_LAYOUT) PLACED_DEF=$< SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) \
+	    TILE_LIB=$(TILE_LAYOUT)/pdec_tile_typical.lib $(OPENROAD) flow/top_ir.tcl \
+	    > $(TOP_LAYOUT)/top_ir.tmp 2>&1 || (tail -20 $(TOP_LAYOUT)/top_ir.tmp; exit 1)
+	mv $(TOP_LAYOUT)/top_ir.tmp $@
+	grep -h "^IR " $@
+
+doc/pdec_top.png: $(TOP_PLACED_DEF) $(TILE_LEF) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TOP_LAYOUT) BLOCK_LEFS=$(TILE_LEF) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=500 \
+	    PICTURE_HIDE=Nets/Power,Nets/Ground \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 || (tail -20 $(TOP_LAYOUT)/picture.log; exit 1)
+
+# CHECKS
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+check-floorplan-tile: $(TILE_PLACED_DEF)
+	$(FLOORPLAN_CHECK) --level tile --def $< --netlist $(TILE_NETLIST)
+
+check-floorplan-top: $(TOP_PLACED_DEF) $(TILE_LEF)
+	$(FLOORPLAN_CHECK) --level top --def $< --lef $(TILE_LEF)
