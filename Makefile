@@ -1,0 +1,70 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD_DIR := build
+SYNTH_DIR := $(BUILD_DIR)/synth
+EQ_DIR := $(BUILD_DIR)/eq
+SIM_DIR := $(BUILD_DIR)/sim
+
+# SOURCES
+# The design files are listed once, in designs/NAME.json.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL := $(call design_files,designs/pdec_tile.json)
+TOP_RTL := $(call design_files,designs/pdec_top.json)
+
+# LAYOUT
+# tools/layout.mk gives the layout targets their recipes and may name these files otherwise.
+-include tools/layout.mk
+TILE_PLACED_DEF ?= $(BUILD_DIR)/layout/pdec_tile/tile_place.def
+TILE_PLACED_NETLIST ?= $(BUILD_DIR)/layout/pdec_tile/tile_place.v
+TILE_SLOW_LIB ?= $(BUILD_DIR)/layout/pdec_tile/pdec_tile_slow.lib
+LAYOUT_TARGETS := floorplan-tile place-tile views-tile floorplan-top place-top check-floorplan
+.PHONY: $(LAYOUT_TARGETS)
+ifeq ($(wildcard tools/layout.mk),)
+$(LAYOUT_TARGETS):
+	@echo "$@: tools/layout.mk is missing"; exit 1
+endif
+
+include tools/tools.mk
+
+# SYNTHESIS
+.PHONY: synth-tile synth-top
+synth-tile: $(SYNTH_DIR)/pdec_tile/synth.v
+synth-top: $(SYNTH_DIR)/pdec_top/synth.v
+
+# EQUIVALENCE
+.PHONY: eq-tile eq-tile-placed eq-top
+eq-tile: $(EQ_DIR)/tile_synth/passed
+eq-tile-placed: $(EQ_DIR)/tile_placed/passed
+eq-top: $(EQ_DIR)/top_synth/passed
+
+# SIMULATION
+.PHONY: bench bench-verilator bench-four-state reset-check reset-check-rtl reset-check-netlist reset-check-placed
+bench: bench-verilator bench-four-state
+reset-check: reset-check-rtl reset-check-netlist
+
+# SIGN-OFF
+.PHONY: early early-tile early-top signoff-tile signoff-top
+early: early-tile early-top
+
+early-tile: $(SYNTH_DIR)/pdec_tile/synth.v
+	signoff run signoff/pdec_tile.toml --early $(firstword $(wildcard $(TILE_PLACED_DEF)) $<)
+
+# The top's configuration names the tile's views at every corner.
+early-top: views-tile $(SYNTH_DIR)/pdec_top/synth.v
+	signoff run signoff/pdec_top.toml --early $(SYNTH_DIR)/pdec_top/synth.v
+
+signoff-tile:
+	signoff run signoff/pdec_tile.toml
+
+signoff-top:
+	signoff run signoff/pdec_top.toml
+
+# CI
+.PHONY: ci
+ci:
+	bash .ci/run
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR)

@@ -1,0 +1,58 @@
+include = "signoff/pdec_top.limits.toml"
+design = "designs/pdec_top.json"
+
+[files]
+synth = "build/synth/pdec_top/synth.v"
+def = "build/layout/pdec_top/final.def"
+gds = "build/layout/pdec_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdec_top.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pdec_top.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "pdec_tile"
+lef = "build/layout/pdec_tile/pdec_tile.lef"
+gds = "build/layout/pdec_tile/final.gds"
+lib = { slow = "build/layout/pdec_tile/pdec_tile_slow.lib", typical = "build/layout/pdec_tile/pdec_tile_typical.lib", fast = "build/layout/pdec_tile/pdec_tile_fast.lib" }
+report = "build/signoff/pdec_tile/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the top's own scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "the raw resets are asynchronous at the pins and clear only their own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.crossing.request", "registers.crossing.acknowledge"]
+reason = "the APB request and the core acknowledge of the four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.crossing.request_word", "registers.crossing.response_word"]
+reason = "each word is held while its request or acknowledge is high, and is loaded only once that has passed its synchronizer"
+
+[power]
+workload = "test=full"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
