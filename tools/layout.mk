@@ -28,11 +28,12 @@ define run_stage
 endef
 
 # TILE
-.PHONY: floorplan-tile pdn-tile scan-tile place-tile ir-tile views-tile abstract-tile picture-tile
+.PHONY: floorplan-tile pdn-tile scan-tile place-tile cts-tile route-tile final-tile gds-tile ir-tile views-tile abstract-tile picture-tile
 floorplan-tile: $(TILE_LAYOUT)/tile_floorplan.odb
 pdn-tile: $(TILE_LAYOUT)/tile_pdn.odb
 scan-tile: $(TILE_LAYOUT)/tile_scan.odb
 place-tile: $(TILE_LAYOUT)/tile_place.odb
+cts-tile: $(TILE_LAYOUT)/tile_cts.odb
 ir-tile: $(TILE_LAYOUT)/tile_ir.log
 views-tile: $(foreach corner,$(CORNERS),$(TILE_LAYOUT)/pdec_tile_$(corner).lib) $(TILE_LEF)
 abstract-tile: $(TILE_LEF)
@@ -55,6 +56,13 @@ $(TILE_LAYOUT)/tile_place.odb: $(TILE_LAYOUT)/tile_scan.odb $(TILE_SDC) flow/til
 
 $(TILE_PLACED_DEF) $(TILE_PLACED_NETLIST): $(TILE_LAYOUT)/tile_place.odb
 
+# The router's tree builder trades skew for slack unless -max_skew bounds it.
+TILE_CTS_ARGS := -max_skew 30
+
+$(TILE_LAYOUT)/tile_cts.odb: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile_cts.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_cts.tcl,tile_cts,SDC=$(TILE_SDC) CTS_ARGS="$(TILE_CTS_ARGS)")
+	grep -h "^tile cts" $(@D)/tile_cts.log
+
 $(TILE_LAYOUT)/tile_ir.log: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile_ir.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/tile_ir.tcl,tile_ir.tmp,SDC=$(TILE_SDC))
 	mv $(@D)/tile_ir.tmp.log $@
@@ -67,7 +75,7 @@ $(TILE_LEF): $(TILE_LAYOUT)/tile_place.odb flow/tile_abstract.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/tile_abstract.tcl,tile_abstract,)
 
 doc/pdec_tile.png: $(TILE_PLACED_DEF) flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TILE_LAYOUT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=400 \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TILE_LAYOUT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=400 PICTURE_HIDE=Nets/Power,Nets/Ground \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(TILE_LAYOUT)/picture.log 2>&1 || (tail -20 $(TILE_LAYOUT)/picture.log; exit 1)
 
 # TOP

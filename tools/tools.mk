@@ -12,7 +12,8 @@ SRAM_LIB := $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 # The top takes the tile as a black box until the tile's slow view exists.
 TOP_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_SLOW_LIB))
 TOP_BLACK_BOXES = $(if $(wildcard $(TILE_SLOW_LIB)),,pdec_tile)
-TOP_SYNTH_RTL = $(if $(wildcard $(TILE_SLOW_LIB)),$(filter-out $(TILE_RTL),$(TOP_RTL)),$(TOP_RTL))
+# The tile's package stays, since the top takes the window depth from it.
+TOP_SYNTH_RTL = $(if $(wildcard $(TILE_SLOW_LIB)),$(filter-out $(filter-out %_pkg.sv,$(TILE_RTL)),$(TOP_RTL)),$(TOP_RTL))
 
 $(SYNTH_DIR)/pdec_tile/synth.v: $(TILE_RTL) constraints/pdec_tile.sdc tools/synth.tcl
 	mkdir -p $(@D)
