@@ -60,10 +60,11 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/pdec_top.toml
 
-# CI
-.PHONY: ci
-ci:
-	bash .ci/run
+# TESTS
+# The test command of CI.
+.PHONY: test
+test:
+	bash scripts/test.sh
 
 .PHONY: clean
 clean:

@@ -221,18 +221,18 @@ Job sequence and cycle budget
 A job is accepted when ``job_valid`` and ``job_ready`` are both high at a clock edge.
 The tile raises ``job_ready`` only when it is idle and its result buffer has room for a whole result.
 
-=========================================== ======== ====================================
-phase                                        cycles   notes
-=========================================== ======== ====================================
-accept, first read issued                    1
-load (D reads, SRAM latency, port flop)      D + 2    one layer a clock into the array
-flood                                        up to 24 stops early when no label moves
-peel                                         up to 8  three levels a clock
-local rules                                  1        masks written to the result buffer
-commit                                       1        other result fields
-write-back                                   D - 1    layers 1 to D-1
-total                                        2D + 36  42 at D = 3, 44 at D = 4, of the 48 allowed
-=========================================== ======== ====================================
+========================================== ========== ==================================================
+phase                                      cycles     notes
+========================================== ========== ==================================================
+accept, first read issued                  1
+load (D reads, SRAM latency, port flop)    D + 2      one layer a clock into the array
+flood                                      up to 24   stops early when no label moves
+peel                                       up to 8    three levels a clock
+local rules                                1          masks written to the result buffer
+commit                                     1          other result fields
+write-back                                 D - 1      layers 1 to D-1
+total                                      2D + 36    42 at D = 3 and 44 at D = 4, of the 48 allowed
+========================================== ========== ==================================================
 
 The tile drives ``mem_req``, ``mem_we``, ``mem_addr`` and ``mem_wdata`` from flops.
 The top passes them to the SRAM pins through its arbiter without a flop, and returns ``rd_out`` to ``mem_rdata`` without a flop, so read data is captured in the tile's port register one clock after the SRAM edge.
@@ -415,4 +415,36 @@ The clock enters at the southwest corner.
 A trunk runs along the south edge and up the spine to its centre, which is the root of a balanced tree.
 The eight tile clock gates and the top's own gates sit there, and branches of equal length run to each tile's clock pin.
 We give the top 400 ps to the tile pins and the tile 200 ps inside, against the 600 ps limit.
-The insertion delay from the corner pin to the flops is built to 500 ps at SS with a tolerance of 50 ps, and this figure is the one agreed with chip integration for the neighbours on the same root.
+The tree is built to 500 ps from the corner pin to the flops at SS, within 50 ps.
+The integration notes give this figure as the one that the neighbours on the same root must match, since port hold is judged against our own mean arrival.
+
+Sizes
+~~~~~
+
+The tile's core is its synthesized cell area over the 58% starting utilization, in a rectangle of 1:1.2 with the long side on the spine.
+At D = 3 the cells take 6,455 um2, so the core is 95.58 x 116.64 um.
+A margin of 1.0 um on the pin edge and 0.54 um on the far edge keep the rails off the die edge, and the tile is 97.12 x 116.64 um.
+Its 709 pins sit on the spine-facing edge on M4 and M6, the 520 ``mem_`` pins level with the SRAM pins that they face.
+
+The top's width is two tiles, two 16 um strips for the ``sram_port`` logic, two SRAMs of 33.25 um, a spine centre of 40 um and a margin of 4.32 um on each side, 341.50 um in all.
+Its height is four tiles with three channels of 8.74 um, a south band of 30.24 um for the ingress, egress and APB logic beside their pins, and the margins, 531.90 um in all.
+The SRAMs (46.8 um tall) are centred on their tiles.
+
+The farthest tile clock pin (tile 7, at the north end of the east column) lies about 720 um of Manhattan wire from the southwest corner, against the 600 um of the plan, or some 340 ps at the best repeated rate at SS.
+That leaves about 60 ps of the top's 400 ps for the root gates and the branches, so the trunk must run on the upper layers with strong repeaters.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile port is registered at the tile and meets a top flop or an SRAM pin in the strip beside it.
+The budgets below count from the mean clock arrival at the tile's registers, with a minimum delay of 0.
+
+====================================================== ======== ==============================================================
+ports                                                  budget   made up of
+====================================================== ======== ==============================================================
+``rst_n``, ``job_*`` inputs, ``res_tready``            500 ps   top flop 60, up to 300 um of buffered spine wire 200, skew 30
+``mem_rdata``                                          300 ps   SRAM clock to output 240 (218 typical, derated 10%), strip 30, skew 30
+``mem_req``, ``mem_we``, ``mem_addr``, ``mem_wdata``   250 ps   strip 30, arbiter 50, SRAM setup 55 derated, skew 30
+``job_ready``, ``job_done``, ``res_*``, ``stat_*``     500 ps   the same spine wire back to top flops
+``scan_in``, ``scan_out``                              20%      of the shift period
+====================================================== ======== ==============================================================

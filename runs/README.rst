@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each run that decided something, newest last.
+Slack is the worst setup slack at SS, and area the standard-cell area at synthesis.
+
+===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
+run   level and stage               commit    WNS (ps)      TNS (ps)  hold   overflow  DRC    area (um2)    record
+===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
+1     tile synthesis, D = 4         95d6235   +15 (est.)    0         n/a    n/a       n/a    8,505         ``r01_first_synthesis.rst``
+1     tile synthesis, D = 3         95d6235   0 (est.)      0         n/a    n/a       n/a    6,455         ``r01_first_synthesis.rst``
+2     tile placement, D = 3         a07ded9   +14.4         0         n/a    n/a       n/a    6,455         ``r02_first_placement.rst``
+2     top placement                 a07ded9   +23.1         0         n/a    n/a       n/a    6,624         ``r02_first_placement.rst``
+===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
+
+"est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.
