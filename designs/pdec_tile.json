@@ -3,6 +3,7 @@
   "files": [
     "rtl/tile/pdec_tile_pkg.sv",
     "rtl/tile/st_cell.sv",
+    "rtl/tile/st_local_cell.sv",
     "rtl/tile/st_array.sv",
     "rtl/tile/tile_ctrl.sv",
     "rtl/tile/window_loader.sv",

@@ -8,6 +8,7 @@
     "rtl/lib/sram_64x256.sv",
     "rtl/tile/pdec_tile_pkg.sv",
     "rtl/tile/st_cell.sv",
+    "rtl/tile/st_local_cell.sv",
     "rtl/tile/st_array.sv",
     "rtl/tile/tile_ctrl.sv",
     "rtl/tile/window_loader.sv",

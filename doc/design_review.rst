@@ -130,3 +130,40 @@ Second review
      - serious
      - The insertion delay is built to 500 ps at SS within 50 ps, the figure agreed for the shared root, and port budgets count from the mean arrival at our registers.
      - flat insertion script (not written yet)
+
+Review of the architecture changes
+----------------------------------
+
+Two changes came after the first synthesis: the window depth was set to 3, and the flood and peel were kept to the newest layer.
+They were reviewed the same way, from the requirements and the specification alone.
+The claim that a second flood and peel of an older layer changes nothing held on every sequence worked through (gaps, repeats, drains, stale layers, BIST, resets, timed-out floods), and the 42-cycle job was recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The sizes were derived from the cell area before the flood was kept to the newest layer, so the outline would start near 30% utilization against 58%.
+     - minor
+     - Both depths synthesized again and the outline, top and clock distances derived from the new count.
+     - run 3; floorplan check
+   * - A2
+     - Layer 0's erasure flags feed nothing once older layers are not flooded, so 121 kept flops serve no function.
+     - minor
+     - Layer 0 stores only its detection events, patch and round. The other older layers keep their erasures for the write-back, since the SRAM has no write mask.
+     - synthesis register list
+   * - A3
+     - A disable or a BIST start that meets a patch already draining could start more drains, giving an extra empty result and an extra count.
+     - minor
+     - A running drain is left as it is, so a patch never gets more than D-1 drains in a row.
+     - interface table; not yet a directed bench case
+   * - A4
+     - Without pacing, a BIST start with all 16 patches of a tile holding rounds could queue 17 drain jobs in about 40 cycles against a queue of 16.
+     - minor
+     - A patch's next drain word is written only after its previous drain's ``job_done``, so a patch has at most one queue entry.
+     - ``+test=bist``

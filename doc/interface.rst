@@ -148,6 +148,7 @@ APB write to PATCH_EN while beats flow                beats decided before the c
 patch disabled while its job is queued or in flight   the job runs and its result is sent, then the drains run
 BIST start during traffic                             ingress stalls, the drains run, queues and tiles empty, then BIST runs; afterwards no patch holds rounds, and the enables are kept
 BIST start while BIST runs                            ignored
+a disable or BIST start for a draining patch          the running drain goes on unchanged, with no extra drain
 counter clear and a count in the same clock           the clear wins and that clock's count is lost
 core reset during an APB access                       the access is carried out once after the core reset ends, on the reset state
 APB reset during an APB access                        a request already raised is carried out in the core; its acknowledge is dropped

@@ -92,9 +92,17 @@ A gap in the round numbers therefore cuts the time edges across it.
 Decoding a window
 -----------------
 
-Decoding has four steps, each applied to both graphs of every layer at once: flood, peel, local rules and commit.
+Decoding has four steps: flood, peel, local rules and commit.
 The flood and the peel come first, so that a zero-weight path through erasures is always preferred over a local pair of weight one.
-The local rules then see only the defects that the erasures left.
+They run on both graphs of the newest layer, and the local rules then run on both graphs of every layer and see only the defects that the erasures left.
+
+The older layers are not flooded or peeled again.
+Every layer was the newest one in an earlier job, where it was peeled, and its forest follows from its erasures alone, which never change.
+Which cells finish in each peel level also follows from the forest alone.
+After a peel every finished cell that has a parent holds parity 0, an unfinished cell stays unfinished, and the local rules only clear parity, so a second flood and peel would leave the layer's parity exactly as it is and mark nothing, whether or not the flood timed out.
+A flood that timed out is therefore flagged once, in the job in which its layer was the newest, and its leftover defects leave in beat 3 later without a flag.
+The erasure flags of layer 0 have no reader, so they are not stored, while those of the other older layers are kept for their write-back, since the SRAM has no write mask.
+The model's tests check this on dense traffic.
 
 Each cell keeps a defect parity ``p``, loaded with the detection event of its stabilizer in its layer.
 
@@ -113,7 +121,7 @@ The cell adopts the offer only if it is smaller than its own label, and its pare
 
 The flood stops after the first step in which no label changes, or after 24 steps.
 The quiet step counts among the 24.
-If step 24 still changed a label, the flood has timed out, status bit 0 is set, and the job goes on with the forest as it stands.
+If step 24 still changed a label, the flood of the newest layer has timed out, status bit 0 is set, and the job goes on with the forest as it stands.
 A path of 23 hops from its root therefore finishes, and one of 24 times out.
 
 Labels only fall, and a cell only adopts a label that its parent held in the step before, so the parent pointers never form a loop, whether or not the flood finished.
@@ -186,8 +194,8 @@ Status flags:
 ===== =====================================================
 bit   meaning
 ===== =====================================================
-0     flood timed out (a label changed in step 24)
-1     peel unfinished after 24 levels
+0     flood of the newest layer timed out (a label changed in step 24)
+1     peel of the newest layer unfinished after 24 levels
 5:2   valid layers, bit ``2 + L`` for layer ``L`` (bit 5 is 0 at ``D = 3``)
 6     a held layer was stale
 ===== =====================================================
@@ -210,9 +218,10 @@ The tests beside it check the accounting rule on random windows, and the cases o
 Tile
 ----
 
-The tile holds ``tile_ctrl``, ``window_loader``, ``st_array`` (``D`` x 120 ``st_cell``), ``commit_unit`` and ``result_buffer``.
-A ``st_cell`` holds one stabilizer of one layer: its parity, label (only the bits that its own number needs, since labels only fall), a one-hot parent over the directions that have an edge, a ready flag (every child done, which is done one level ahead) and a marked flag (parity passed over the parent edge).
+The tile holds ``tile_ctrl``, ``window_loader``, ``st_array`` (120 ``st_cell`` for the newest layer and ``D-1`` x 120 ``st_local_cell`` for the older ones), ``commit_unit`` and ``result_buffer``.
+A ``st_cell`` holds one stabilizer of the newest layer: its parity, label (only the bits that its own number needs, since labels only fall), a one-hot parent over the directions that have an edge, a ready flag (every child done, which is done one level ahead) and a marked flag (parity passed over the parent edge).
 Pairing by the local rules exists only within their clock, and the masks are written straight into the result buffer.
+A ``st_local_cell`` holds one stabilizer of an older layer: its parity and its part in the local rules.
 The erasure flags and stored round numbers of each layer are kept in the array beside the cells.
 
 Job sequence and cycle budget
@@ -256,19 +265,21 @@ Cell count and window depth
 
 The window depth is a parameter of the tile (``WINDOW_DEPTH`` in the tile package), and the architecture accepts 3 to 5.
 The plan was ``D = 4`` at about 24,000 cells a tile.
-The first synthesis of the whole tile at the slow corner, with scan-ready flops, inferred clock gates and registers kept, gave these counts:
+The first synthesis of the whole tile at the slow corner, with scan-ready flops, inferred clock gates and registers kept, flooded and peeled every layer and came far above that (run 1).
+Flooding and peeling only the newest layer (see Decoding a window) changes no result, and brought the counts to these:
 
-===== ======== ======= ============ =========== ===============
-D     cells    flops   clock gates  cell area   flops gated
-===== ======== ======= ============ =========== ===============
-4     66,746   7,753   1,517        8,505 um2   99.6%
-3     50,097   6,191   1,201        6,455 um2   99.6%
-===== ======== ======= ============ =========== ===============
+===== ======================== ======== ======= ============ =========== =============
+D     flood in                 cells    flops   clock gates  cell area   flops gated
+===== ======================== ======== ======= ============ =========== =============
+4     every layer              66,746   7,753   1,517        8,505 um2   99.6%
+3     every layer              50,097   6,191   1,201        6,455 um2   99.6%
+4     newest layer             25,717   3,735   681          3,441 um2   99.3%
+3     newest layer             23,178   3,472   637          3,105 um2   99.3%
+===== ======================== ======== ======= ============ =========== =============
 
-Both are far above the estimate, and ``D = 5`` would need a deeper memory, so we build ``D = 3``, the depth nearest to the estimate.
-Most of a cell is the flood step (a minimum of four labels and the own label in one clock) and the three unrolled peel levels, about 100 cells for each of the ``120 D`` cells.
-A defect now waits at most three accepted rounds for a partner, and the job takes 42 cycles.
-The run record of the first synthesis is in runs/.
+``D = 5`` would need a deeper memory, so the choice lies between 3 and 4, and we build ``D = 3``, whose count is the nearer to the estimate (run 3).
+About 100 cells of each newest-layer cell are the flood step (a minimum of four labels and the own label in one clock) and the three unrolled peel levels, and an older layer's cell is about 12.
+A defect now waits at most three accepted rounds for a partner, and the job takes at most 42 cycles.
 
 Top level
 ---------
@@ -314,6 +325,8 @@ Drains
 When a patch that holds rounds is disabled, and for every patch that holds rounds when BIST is started, the scheduler runs ``D-1`` drain jobs for it (two at ``D = 3``), so that the unpaired defects of its last rounds still reach the global decoder.
 A drain writes an empty word (no detection events, no erasures, the patch number and the round ``last + 1``) through the same write buffer as a beat, and then queues a normal job.
 ``last`` moves on with each drain, so the drains carry ``last + 1``, ``last + 2`` and so on.
+A patch's next drain word is written only after the previous drain's ``job_done``, since the patch is busy until then, so a patch never has more than one entry in its tile's queue and 16 entries are always enough.
+A disable or a BIST start that meets a patch that is already draining leaves that drain as it is, so a patch never gets more than ``D-1`` drains in a row.
 Drains are not counted as drops, repeats or gaps.
 After the last drain the patch's ``count``, ``held`` and ``last`` are cleared.
 The patch is busy while it drains.

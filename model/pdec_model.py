@@ -110,6 +110,73 @@ class WindowResult:
         return self.beats[0] | self.beats[1] << 128 | self.beats[2] << 256
 
 
+def flood_layer(erasure):
+    """Lowest-label flood of one layer. Returns labels, parent directions, timeout and the steps taken."""
+    labels = list(NODE)
+    parents = [0] * STABILIZERS
+    erased = []
+    for s in range(STABILIZERS):
+        options = [(d, neighbour) for d, neighbour, q in EDGES[s] if (erasure >> q) & 1]
+        if options:
+            erased.append((s, options))
+    timeout = False
+    steps = 0
+    for step in range(1, FLOOD_STEPS + 1):
+        steps = step
+        previous = list(labels)
+        changed = False
+        for s, options in erased:
+            best = previous[s]
+            best_direction = 0
+            for d, neighbour in options:
+                offer = 0 if neighbour == BOUNDARY else previous[neighbour]
+                if offer < best:
+                    best, best_direction = offer, d
+            if best_direction:
+                labels[s] = best
+                parents[s] = best_direction
+                changed = True
+        if not changed:
+            break
+        if step == FLOOD_STEPS:
+            timeout = True
+    return labels, parents, timeout, steps
+
+
+def peel_layer(parents, parity):
+    """Peel of one layer's forest. Returns the parity left, the X- and Z-graph marks, unfinished and the levels."""
+    parity = list(parity)
+    marks = [0, 0]
+    pending = [0] * STABILIZERS
+    for s in range(STABILIZERS):
+        d = parents[s]
+        if d and NEIGHBOUR[s][d] != BOUNDARY:
+            pending[NEIGHBOUR[s][d]] += 1
+    ready = [s for s in range(STABILIZERS) if pending[s] == 0]
+    remaining = STABILIZERS
+    levels = 0
+    while ready and levels < PEEL_LEVELS:
+        levels += 1
+        following = []
+        for s in ready:
+            remaining -= 1
+            d = parents[s]
+            if not d:
+                continue
+            neighbour = NEIGHBOUR[s][d]
+            if parity[s]:
+                parity[s] = 0
+                marks[TYPE[s] != "X"] ^= 1 << QUBIT[s][d]
+                if neighbour != BOUNDARY:
+                    parity[neighbour] ^= 1
+            if neighbour != BOUNDARY:
+                pending[neighbour] -= 1
+                if pending[neighbour] == 0:
+                    following.append(neighbour)
+        ready = following
+    return parity, marks[0], marks[1], remaining > 0, levels
+
+
 def decode_window(words, patch, round_number, held):
     """Decode one job. words holds the DEPTH SRAM words in layer order, layer 0 the oldest."""
     assert len(words) == DEPTH and 1 <= held <= DEPTH
@@ -132,69 +199,17 @@ def decode_window(words, patch, round_number, held):
                   for layer in range(DEPTH - 1)]
     parity = [list(layer_events) for layer_events in events]
 
-    # FLOOD
+    # FLOOD AND PEEL
+    # Only the newest layer is flooded and peeled. An older layer was peeled when it was the newest, its forest
+    # follows from its erasures alone, and the local rules only clear parity, so a second peel would change nothing.
+    newest = DEPTH - 1
     labels = [list(NODE) for _ in range(DEPTH)]
     parents = [[0] * STABILIZERS for _ in range(DEPTH)]
-    erased = []
-    for layer in range(DEPTH):
-        for s in range(STABILIZERS):
-            options = [(d, neighbour) for d, neighbour, q in EDGES[s] if (erasures[layer] >> q) & 1]
-            if options:
-                erased.append((layer, s, options))
-    timeout = False
-    flood_steps = 0
-    for step in range(1, FLOOD_STEPS + 1):
-        flood_steps = step
-        previous = [list(layer_labels) for layer_labels in labels]
-        changed = False
-        for layer, s, options in erased:
-            best = previous[layer][s]
-            best_direction = 0
-            for d, neighbour in options:
-                offer = 0 if neighbour == BOUNDARY else previous[layer][neighbour]
-                if offer < best:
-                    best, best_direction = offer, d
-            if best_direction:
-                labels[layer][s] = best
-                parents[layer][s] = best_direction
-                changed = True
-        if not changed:
-            break
-        if step == FLOOD_STEPS:
-            timeout = True
-
-    # PEEL
     x_graph_marks = [0] * DEPTH
     z_graph_marks = [0] * DEPTH
-    pending = [[0] * STABILIZERS for _ in range(DEPTH)]
-    for layer in range(DEPTH):
-        for s in range(STABILIZERS):
-            d = parents[layer][s]
-            if d and NEIGHBOUR[s][d] != BOUNDARY:
-                pending[layer][NEIGHBOUR[s][d]] += 1
-    ready = [(layer, s) for layer in range(DEPTH) for s in range(STABILIZERS) if pending[layer][s] == 0]
-    remaining = DEPTH * STABILIZERS
-    peel_levels = 0
-    while ready and peel_levels < PEEL_LEVELS:
-        peel_levels += 1
-        following = []
-        for layer, s in ready:
-            remaining -= 1
-            d = parents[layer][s]
-            if not d:
-                continue
-            neighbour = NEIGHBOUR[s][d]
-            if parity[layer][s]:
-                parity[layer][s] = 0
-                mark(x_graph_marks, z_graph_marks, layer, s, QUBIT[s][d])
-                if neighbour != BOUNDARY:
-                    parity[layer][neighbour] ^= 1
-            if neighbour != BOUNDARY:
-                pending[layer][neighbour] -= 1
-                if pending[layer][neighbour] == 0:
-                    following.append((layer, neighbour))
-        ready = following
-    peel_unfinished = remaining > 0
+    labels[newest], parents[newest], timeout, flood_steps = flood_layer(erasures[newest])
+    parity[newest], x_graph_marks[newest], z_graph_marks[newest], peel_unfinished, peel_levels = \
+        peel_layer(parents[newest], parity[newest])
     after_peel = [list(layer_parity) for layer_parity in parity]
 
     # LOCAL RULES

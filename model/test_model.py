@@ -7,8 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lattice
 from lattice import BOUNDARY, NEIGHBOUR, NODE, NW, NE, SW, SE, STABILIZERS, qubit_index, stabilizer_index
-from pdec_model import (COUNTER_NAMES, DEPTH, Predecoder, decode_window, make_word, slot_address, word_events,
-                        word_patch, word_round)
+from pdec_model import (COUNTER_NAMES, DEPTH, Predecoder, decode_window, flood_layer, make_word, peel_layer,
+                        slot_address, word_erasures, word_events, word_patch, word_round)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 X_ENDS = lattice.edge_ends("X")
@@ -179,14 +179,23 @@ class ReviewCaseTest(unittest.TestCase):
         self.assertEqual(result.beats[2], 5 << 120)
 
     def test_lone_defect_on_loop(self):
-        """The lone defect at S moves to the root N along the west side and leaves as unpaired from layer 0."""
-        quiet = (0, 0)
-        result = window([(stabilizers((5, 5)), self.LOOP, 40), quiet + (41,), quiet + (42,)])
-        self.assertEqual(result.z_correction, qubits((3, 4), (4, 4)))
-        self.assertEqual(result.residual, [stabilizers((3, 5)), 0, 0])
-        self.assertEqual(result.unpaired, stabilizers((3, 5)))
-        self.assertEqual(result.beats[2], stabilizers((3, 5)) | 40 << 120)
-        self.assertEqual((result.counts.flood, result.counts.local, result.counts.unpaired), (0, 0, 1))
+        """The lone defect at S moves to the root N along the west side in the job of its own round,
+        stays there, and leaves as unpaired two jobs later."""
+        block = Predecoder()
+        patch = 3
+        block.write_enables(1 << patch)
+        block.ingress(make_word(stabilizers((5, 5)), self.LOOP, patch, 40))
+        block.ingress(make_word(0, 0, patch, 41))
+        block.ingress(make_word(0, 0, patch, 42))
+        first, second, third = (job.result for job in block.jobs)
+        self.assertEqual(first.z_correction, qubits((3, 4), (4, 4)))
+        self.assertEqual(first.residual, [0, 0, stabilizers((3, 5))])
+        self.assertEqual((first.counts.flood, first.counts.local, first.counts.unpaired), (0, 0, 0))
+        self.assertEqual((second.z_correction, second.residual), (0, [0, stabilizers((3, 5)), 0]))
+        self.assertEqual(third.z_correction, 0)
+        self.assertEqual(third.unpaired, stabilizers((3, 5)))
+        self.assertEqual(third.beats[2], stabilizers((3, 5)) | 40 << 120)
+        self.assertEqual((third.counts.flood, third.counts.local, third.counts.unpaired), (0, 0, 1))
 
     def test_three_defects_on_erased_line(self):
         """Chain (2,2)-(3,3)-(4,4)-(5,5)-(6,6) rooted at (2,2). (6,6) pushes its parity to (5,5), which
@@ -212,10 +221,10 @@ class ReviewCaseTest(unittest.TestCase):
 
     def test_erased_stretch_between_like_boundaries(self):
         """Row 5 erased from column 1 to 9. The end cells (5,1) and (6,10) each have a boundary edge
-        and no defect neighbour in layer 1, where the boundary rule applies, yet the flood pairs them
-        through the nine erased qubits first."""
+        and no defect neighbour, so the boundary rule would pair each with its boundary once the round
+        is older, yet the flood pairs them through the nine erased qubits in the job of their round."""
         stretch = qubits(*[(5, column) for column in range(1, 10)])
-        result = window([None, (stabilizers((5, 1), (6, 10)), stretch, 3), (0, 0, 4)])
+        result = window([(0, 0, 2), (0, 0, 3), (stabilizers((5, 1), (6, 10)), stretch, 4)])
         self.assertEqual(result.z_correction, stretch)
         self.assertEqual(result.residual, [0, 0, 0])
         self.assertEqual((result.counts.flood, result.counts.local), (2, 0))
@@ -224,10 +233,10 @@ class ReviewCaseTest(unittest.TestCase):
         """Row 5 fully erased. The defect at (5,5) is five edges from the west boundary and six from
         the east, gets label 0 from the west in step 5 and marks (5,0) to (5,4) only."""
         row = qubits(*[(5, column) for column in range(11)])
-        result = window([(0, 0, 20), (stabilizers((5, 5)), row, 21), (0, 0, 22)])
+        result = window([(0, 0, 20), (0, 0, 21), (stabilizers((5, 5)), row, 22)])
         self.assertEqual(result.z_correction, qubits(*[(5, column) for column in range(5)]))
-        self.assertEqual(result.parents[1][stabilizer_index(5, 5)], SW)
-        self.assertEqual(result.parents[1][stabilizer_index(6, 6)], NE)
+        self.assertEqual(result.parents[2][stabilizer_index(5, 5)], SW)
+        self.assertEqual(result.parents[2][stabilizer_index(6, 6)], NE)
         self.assertEqual(result.residual, [0, 0, 0])
 
     def test_fully_erased_column(self):
@@ -404,9 +413,9 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(counters["TILE1_UNPAIRED"], 1)
         self.assertEqual(counters["TILE1_RESULTS"], 5)
 
-    def test_timed_out_path_in_every_job_of_its_round(self):
-        """The write-back keeps the erasures, so the 24-hop path of round 101 times out again in each
-        job whose window holds it (rounds 101, 102 and 103) and in no other."""
+    def test_timed_out_path_in_the_job_of_its_round(self):
+        """The 24-hop path of round 101 times out in the job of round 101 alone, since older layers
+        are not flooded again."""
         block = Predecoder()
         patch = 45
         block.write_enables(1 << patch)
@@ -418,10 +427,10 @@ class SequenceTest(unittest.TestCase):
             block.ingress(make_word(0, 0, patch, round_number))
         block.write_enables(0)
         self.assertEqual([job.round_number for job in block.jobs], [100, 101, 102, 103, 104, 105, 106])
-        self.assertEqual([job.result.status & 3 for job in block.jobs], [0, 3, 3, 3, 0, 0, 0])
+        self.assertEqual([job.result.status & 3 for job in block.jobs], [0, 3, 0, 0, 0, 0, 0])
         self.assertEqual([job.result.unpaired for job in block.jobs], [0] * 7)
         counters = dict(zip(COUNTER_NAMES, block.counter_values()))
-        self.assertEqual(counters["TILE5_TIMEOUTS"], 3)
+        self.assertEqual(counters["TILE5_TIMEOUTS"], 1)
 
     def test_disabled_without_rounds_does_not_drain(self):
         block = Predecoder()
@@ -446,6 +455,40 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(block.enable_mask(), 0)
         self.assertEqual(block.counter_values(), [0] * 43)
         self.assertEqual(block.ingress(make_word(0, 0, 40, 9)), "drop")
+
+
+class OlderLayerTest(unittest.TestCase):
+    def test_second_peel_changes_nothing(self):
+        """Only the newest layer is flooded and peeled. On dense traffic, a flood and peel of every older
+        valid layer, as it is loaded, must leave its parity as it is and mark nothing."""
+        import gen_cases
+        checked = 0
+
+        class Recorder(Predecoder):
+            def run_job(self, patch, round_number, slot, held, drain):
+                nonlocal checked
+                memory = self.memory[patch % 8]
+                for layer in range(DEPTH - 1):
+                    if DEPTH - 1 - layer >= held:
+                        continue
+                    word = memory[slot_address(patch, slot - (DEPTH - 1) + layer)]
+                    if word_patch(word) != patch:
+                        continue
+                    parity = [(word_events(word) >> s) & 1 for s in range(STABILIZERS)]
+                    _, parents, _, _ = flood_layer(word_erasures(word))
+                    after, x_marks, z_marks, _, _ = peel_layer(parents, parity)
+                    test.assertEqual((after, x_marks, z_marks), (parity, 0, 0))
+                    checked += 1
+                super().run_job(patch, round_number, slot, held, drain)
+
+        test = self
+        block = Recorder()
+        block.write_enables((1 << 128) - 1)
+        for beats in gen_cases.dense_rounds(random.Random(77), 6):
+            for word in beats:
+                block.ingress(word)
+        block.write_enables(0)
+        self.assertGreater(checked, 1000)
 
 
 class CaseFileTest(unittest.TestCase):
@@ -477,11 +520,11 @@ class CaseFileTest(unittest.TestCase):
                                  "errors": [324, 247], "review": [30, 42]})
 
     def test_review_timeouts(self):
-        """Patch 45 sends rounds 100 to 104 and drains 105 and 106. Only the three jobs whose window
-        holds the 24-hop path of round 101 carry status bits 0 and 1."""
+        """Patch 45 sends rounds 100 to 104 and drains 105 and 106. Only the job of round 101, whose
+        newest layer holds the 24-hop path, carries status bits 0 and 1."""
         expect = read_hex(os.path.join(CASES, "review"), "expect.hex", 96)
         status = [(result >> 249) & 3 for result in expect if (result >> 121) & 0x7F == 45]
-        self.assertEqual(status, [0, 3, 3, 3, 0, 0, 0])
+        self.assertEqual(status, [0, 3, 0, 0, 0, 0, 0])
 
 
 def read_hex(folder, name, digits):

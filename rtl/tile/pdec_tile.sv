@@ -62,7 +62,7 @@ module pdec_tile
   logic                 loading;
   logic                 flooding;
   logic                 peeling;
-  logic [D-1:0]         peel_first;
+  logic                 peel_first;
   logic                 local_rules;
   logic                 committing;
   logic                 writing;

@@ -28,7 +28,7 @@ module tile_ctrl
   output logic                 loading,
   output logic                 flooding,
   output logic                 peeling,
-  output logic [D-1:0]         peel_first,     // a copy for each layer
+  output logic                 peel_first,
   output logic                 local_rules,
   output logic                 committing,
   output logic                 writing,
@@ -38,8 +38,8 @@ module tile_ctrl
 
   // PROGRESS
   input  logic                 result_room,
-  input  logic                 flood_changed,
-  input  logic                 peel_finished,  // every cell done after this clock
+  input  logic                 flood_changed,  // newest layer alone
+  input  logic                 peel_finished,  // every newest-layer cell done after this clock
   output logic                 flood_timeout,
   output logic                 peel_unfinished
 );
@@ -114,8 +114,7 @@ module tile_ctrl
 
   assign last_write_next = phase_next == WRITE && step_next == 5'(WRITE_LAST);
 
-  // The strobes into the array come straight from flops, because each drives every cell. The
-  // first peel clock selects the start of the three peel stages, so each layer has its own copy.
+  // The strobes into the array come straight from flops, because each drives every cell.
   always_ff @(posedge clk)
     if (!rst_n) begin
       phase <= IDLE;
@@ -125,7 +124,7 @@ module tile_ctrl
       clear <= 1'b0;
       flooding <= 1'b0;
       peeling <= 1'b0;
-      peel_first <= '0;
+      peel_first <= 1'b0;
       local_rules <= 1'b0;
     end else begin
       phase <= phase_next;
@@ -135,7 +134,7 @@ module tile_ctrl
       clear <= phase_next == LOAD && step_next == '0;
       flooding <= phase_next == FLOOD;
       peeling <= phase_next == PEEL;
-      peel_first <= {D{phase_next == PEEL && step_next == '0}};
+      peel_first <= phase_next == PEEL && step_next == '0;
       local_rules <= phase_next == LOCAL;
     end
 
@@ -162,7 +161,7 @@ module tile_ctrl
   // STATUS
   // The movement flags still hold the last flood step in the first peel clock.
   always_ff @(posedge clk)
-    if (peel_first[0])
+    if (peel_first)
       flood_timeout <= flood_changed;
 
   always_ff @(posedge clk)

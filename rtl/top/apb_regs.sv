@@ -57,6 +57,7 @@ module apb_regs (
   logic        is_control;
   logic        is_bist_control;
   logic        is_bist_status;
+  logic [6:0]  enable_base;   // first patch of the addressed enable word
   logic        is_enable;
   logic        is_counter;
   logic        writable;
@@ -166,6 +167,8 @@ module apb_regs (
   assign error           = request_write ? !writable
                                          : !(writable || is_identity || is_bist_status || is_counter);
 
+  assign enable_base     = {word[1:0], 5'd0};
+
   assign counter_ingress = word[7];
   assign counter_tile    = word[5:3];
   assign counter_field   = word[7] ? {1'b0, word[1:0]} : word[2:0];
@@ -174,7 +177,7 @@ module apb_regs (
     local_value = '0;
     if (is_identity)    local_value = IDENTITY;
     if (is_bist_status) local_value = {16'd0, bist_fail, 5'd0, bist_pass, bist_done, bist_busy};
-    if (is_enable)      local_value = patch_enable[32*word[1:0] +: 32];
+    if (is_enable)      local_value = patch_enable[enable_base +: 32];
   end
 
   // REGISTER WRITES
@@ -182,7 +185,7 @@ module apb_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) patch_enable <= '0;
-    else if (enable_write) patch_enable[32*word[1:0] +: 32] <= write_data;
+    else if (enable_write) patch_enable[enable_base +: 32] <= write_data;
   end
 
   always_ff @(posedge clk) begin
@@ -203,7 +206,7 @@ module apb_regs (
       disable_mask  <= '0;
     end else if (enable_write) begin
       disable_group <= word[1:0];
-      disable_mask  <= patch_enable[32*word[1:0] +: 32] & ~write_data;
+      disable_mask  <= patch_enable[enable_base +: 32] & ~write_data;
     end
   end
 
