@@ -435,16 +435,16 @@ Sizes
 ~~~~~
 
 The tile's core is its synthesized cell area over the 58% starting utilization, in a rectangle of 1:1.2 with the long side on the spine.
-At D = 3 the cells take 6,455 um2, so the core is 95.58 x 116.64 um.
-A margin of 1.0 um on the pin edge and 0.54 um on the far edge keep the rails off the die edge, and the tile is 97.12 x 116.64 um.
+At D = 3 the cells take 3,105 um2, so the core is 66.04 x 81.27 um.
+A margin of 1.0 um on the pin edge and 0.54 um on the far edge keep the rails off the die edge, and the tile is 67.58 x 81.27 um, against the planned 70 x 85 um.
 Its 709 pins sit on the spine-facing edge on M4 and M6, the 520 ``mem_`` pins level with the SRAM pins that they face.
 
-The top's width is two tiles, two 16 um strips for the ``sram_port`` logic, two SRAMs of 33.25 um, a spine centre of 40 um and a margin of 4.32 um on each side, 341.50 um in all.
-Its height is four tiles with three channels of 8.74 um, a south band of 30.24 um for the ingress, egress and APB logic beside their pins, and the margins, 531.90 um in all.
+The top's width is two tiles, two 16 um strips for the ``sram_port`` logic, two SRAMs of 33.25 um, a spine centre of 40 um and a margin of 4.32 um on each side, 282.42 um in all.
+Its height is four tiles with three channels of 8.78 um, a south band of 30.24 um for the ingress, egress and APB logic beside their pins, and the margins, 390.42 um in all.
 The SRAMs (46.8 um tall) are centred on their tiles.
 
-The farthest tile clock pin (tile 7, at the north end of the east column) lies about 720 um of Manhattan wire from the southwest corner, against the 600 um of the plan, or some 340 ps at the best repeated rate at SS.
-That leaves about 60 ps of the top's 400 ps for the root gates and the branches, so the trunk must run on the upper layers with strong repeaters.
+The farthest tile clock pin (tile 7, at the north end of the east column) lies about 550 um of Manhattan wire from the southwest corner, or some 260 ps at the best repeated rate at SS.
+That leaves about 140 ps of the top's 400 ps for the root gates and the branches.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
