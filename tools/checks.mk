@@ -1,0 +1,68 @@
+# OWN CHECKS
+# Scan shift, flat timing and the clock tree, each on the newest netlist of each level.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TILE_LAYOUT ?= $(BUILD_DIR)/layout/pdec_tile
+TOP_LAYOUT ?= $(BUILD_DIR)/layout/pdec_top
+TOP_SDC ?= constraints/pdec_top.sdc
+CHECK_DIR := $(BUILD_DIR)/own_timing
+CHECK_PNR := laypnr -no_init -no_splash -threads 4 -exit
+
+newest = $(firstword $(shell ls -t $(wildcard $(1)) 2> /dev/null))
+CHECK_TILE_NETLIST ?= $(call newest,$(TILE_LAYOUT)/final.v $(TILE_LAYOUT)/tile_place.v)
+CHECK_TOP_NETLIST ?= $(call newest,$(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/top_place.v)
+
+# Sign-off writes each level's parasitics as SS.spef and FF.spef; one older than its netlist is left out.
+TILE_SPEF_DIR ?= $(BUILD_DIR)/signoff/pdec_tile/parasitics
+TOP_SPEF_DIR ?= $(BUILD_DIR)/signoff/pdec_top/parasitics
+
+# Clocks are propagated once the top is routed. Before that the top has no tree, and the tile's tree
+# alone would skew every path across its edge.
+CHECK_CLOCKS ?= $(if $(filter %/final.v,$(CHECK_TOP_NETLIST)),propagated,ideal)
+
+.PHONY: scan-shift scan-shift-tile scan-shift-top flat-timing clock-tree
+
+# SCAN SHIFT
+# Verilator starts from random two-state values, and poppy from X in four states.
+SCAN_SHIFT := python3 scripts/scan_shift.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+FOUR_STATE := --command 'poppy sim -f {files} --top {top} --threads 4 --cache cache'
+SCAN_TOP_FILES = --design designs/pdec_top.json --netlist "$(CHECK_TOP_NETLIST)" --tile-netlist "$(CHECK_TILE_NETLIST)" \
+                 --macro-model sim/fakeram7_64x256.sv
+
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	$(SCAN_SHIFT) --design designs/pdec_tile.json --netlist "$(CHECK_TILE_NETLIST)" --work $(CHECK_DIR)/scan_tile_four_state $(FOUR_STATE)
+	$(SCAN_SHIFT) --design designs/pdec_tile.json --netlist "$(CHECK_TILE_NETLIST)" --work $(CHECK_DIR)/scan_tile
+
+scan-shift-top:
+	$(SCAN_SHIFT) $(SCAN_TOP_FILES) --work $(CHECK_DIR)/scan_top_four_state $(FOUR_STATE)
+	$(SCAN_SHIFT) $(SCAN_TOP_FILES) --work $(CHECK_DIR)/scan_top
+
+# FLAT TIMING
+# check_run: log, script, corner, mode, clocks, check
+define check_run
+	mkdir -p $(dir $(1)); \
+	code=$$([ $(3) = slow ] && echo SS || echo FF); \
+	tile_spef=$(TILE_SPEF_DIR)/$$code.spef; [ -f $$tile_spef ] && [ $$tile_spef -nt $(CHECK_TILE_NETLIST) ] || tile_spef=; \
+	top_spef=$(TOP_SPEF_DIR)/$$code.spef; [ -f $$top_spef ] && [ $$top_spef -nt $(CHECK_TOP_NETLIST) ] || top_spef=; \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(dir $(1)) DESIGN=pdec_top SDC=$(TOP_SDC) \
+	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SPEF=$$tile_spef TOP_SPEF=$$top_spef \
+	    CORNER=$(3) SIGNOFF_MODE=$(4) CLOCKS=$(5) $(CHECK_PNR) $(2) > $(1) 2>&1; \
+	result=$$?; \
+	grep -h "^  \|^PASS\|^FAIL" $(1); \
+	grep -q "^PASS\|^FAIL" $(1) || { tail -5 $(1); echo "FAIL $(6) $(3) $(4): the run stopped, log in $(1)"; result=1; }
+endef
+
+flat-timing:
+	@failed=0; \
+	for corner in slow fast; do for mode in func scan_shift; do \
+	    $(call check_run,$(CHECK_DIR)/flat/$${corner}_$${mode}.log,scripts/flat_timing.tcl,$$corner,$$mode,$(CHECK_CLOCKS),flat-timing); \
+	    [ $$result -eq 0 ] || failed=1; \
+	done; done; \
+	exit $$failed
+
+# CLOCK TREE
+clock-tree:
+	@$(call check_run,$(CHECK_DIR)/clock/slow_func.log,scripts/clock_tree.tcl,slow,func,propagated,clock-tree); \
+	exit $$result
