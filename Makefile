@@ -26,6 +26,8 @@ $(LAYOUT_TARGETS):
 endif
 
 include tools/tools.mk
+-include tools/checks.mk
+-include tools/power.mk
 
 # SYNTHESIS
 .PHONY: synth-tile synth-top

@@ -31,17 +31,18 @@ step "reference model" python3 model/test_model.py
 step "tile sources and bench" signoff run signoff/pdec_tile.toml --only lock,design,bench
 step "top sources and bench" signoff run signoff/pdec_top.toml --only lock,design,bench
 
-# MUTANTS
-# They are drawn once every run of the bench passes on the RTL, since a failing run catches them all.
+# MUTANTS AND COVERAGE
+# They are judged once every run of the bench passes on the RTL, since a failing run catches every mutant.
 bench_passed() {
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
         "build/signoff/$1/report.json" 2> /dev/null
 }
 for level in pdec_tile pdec_top; do
     if bench_passed $level; then
-        step "$level mutants" signoff run signoff/$level.toml --only mutants
+        step "$level mutants and coverage" signoff run signoff/$level.toml --only mutants,coverage \
+            --out build/signoff/$level.mutants
     else
-        echo "=== $level mutants: not drawn while the bench fails"
+        echo "=== $level mutants and coverage: not judged while the bench fails"
     fi
 done
 
