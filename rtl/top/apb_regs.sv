@@ -183,9 +183,13 @@ module apb_regs (
   // REGISTER WRITES
   assign enable_write = served && request_write && is_enable;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) patch_enable <= '0;
-    else if (enable_write) patch_enable[enable_base +: 32] <= write_data;
+  // Each word is written under its own constant index, since a part-select on the left with a
+  // variable base was read differently by one of the tools that read this RTL.
+  for (genvar group = 0; group < 4; group++) begin : enable_word
+    always_ff @(posedge clk) begin
+      if (!rst_n) patch_enable[32*group +: 32] <= '0;
+      else if (enable_write && word[1:0] == 2'(group)) patch_enable[32*group +: 32] <= write_data;
+    end
   end
 
   always_ff @(posedge clk) begin
