@@ -17,6 +17,9 @@ TILE_LEF := $(TILE_LAYOUT)/pdec_tile.lef
 TILE_PLACED_DEF := $(TILE_LAYOUT)/tile_place.def
 TILE_PLACED_NETLIST := $(TILE_LAYOUT)/tile_place.v
 TILE_SLOW_LIB := $(TILE_LAYOUT)/pdec_tile_slow.lib
+TILE_FINAL_DEF := $(TILE_LAYOUT)/final.def
+TILE_FINAL_NETLIST := $(TILE_LAYOUT)/final.v
+TILE_GDS := $(TILE_LAYOUT)/final.gds
 TOP_PLACED_DEF := $(TOP_LAYOUT)/top_place.def
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
@@ -34,6 +37,9 @@ pdn-tile: $(TILE_LAYOUT)/tile_pdn.odb
 scan-tile: $(TILE_LAYOUT)/tile_scan.odb
 place-tile: $(TILE_LAYOUT)/tile_place.odb
 cts-tile: $(TILE_LAYOUT)/tile_cts.odb
+route-tile: $(TILE_LAYOUT)/tile_route.odb
+final-tile: $(TILE_LAYOUT)/final.odb
+gds-tile: $(TILE_GDS)
 ir-tile: $(TILE_LAYOUT)/tile_ir.log
 views-tile: $(foreach corner,$(CORNERS),$(TILE_LAYOUT)/pdec_tile_$(corner).lib) $(TILE_LEF)
 abstract-tile: $(TILE_LEF)
@@ -63,15 +69,44 @@ $(TILE_LAYOUT)/tile_cts.odb: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile
 	$(call run_stage,$(@D),flow/tile_cts.tcl,tile_cts,SDC=$(TILE_SDC) CTS_ARGS="$(TILE_CTS_ARGS)")
 	grep -h "^tile cts" $(@D)/tile_cts.log
 
+$(TILE_LAYOUT)/tile_route.odb: $(TILE_LAYOUT)/tile_cts.odb $(TILE_SDC) flow/tile_route.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_route.tcl,tile_route,SDC=$(TILE_SDC))
+	grep -h "^tile global route\|GRT-9010\|GRT-9011" $(@D)/tile_route.log
+	grep -h "DRT-0199" $(@D)/tile_route.log | tail -1
+	grep -h "DRT-0199" $(@D)/tile_route.log | tail -1 | grep -q " = 0\.$$" \
+	    || (echo "tile route: the router left violations"; rm -f $@; exit 1)
+
+$(TILE_LAYOUT)/final.odb: $(TILE_LAYOUT)/tile_route.odb $(TILE_SDC) flow/tile_final.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/tile_final.tcl,tile_final,SDC=$(TILE_SDC))
+	grep -h "^tile final" $(@D)/tile_final.log
+
+$(TILE_FINAL_DEF) $(TILE_FINAL_NETLIST): $(TILE_LAYOUT)/final.odb
+
+# GDS
+# KLayout merges the cells' own layouts into the routed DEF.
+KLAYOUT := klayout -zz
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# It depends on the database, which is written with the DEF, since make does
+# not look at the DEF's time again within a run.
+$(TILE_GDS): $(TILE_LAYOUT)/final.odb flow/stream.py
+	$(KLAYOUT) -rd design=pdec_tile -rd def_file=$(TILE_FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd out_file=$@ -r flow/stream.py \
+	    > $(TILE_LAYOUT)/stream.log 2>&1 || (tail -20 $(TILE_LAYOUT)/stream.log; rm -f $@; exit 1)
+	tail -1 $(TILE_LAYOUT)/stream.log
+
 $(TILE_LAYOUT)/tile_ir.log: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile_ir.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/tile_ir.tcl,tile_ir.tmp,SDC=$(TILE_SDC))
 	mv $(@D)/tile_ir.tmp.log $@
 	grep -h "^IR " $@
 
-$(TILE_LAYOUT)/pdec_tile_%.lib: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile_views.tcl $(FLOW_COMMON)
+# Each corner's view is written in a session of its own.
+$(TILE_LAYOUT)/pdec_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_SDC) flow/tile_views.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/tile_views.tcl,tile_views_$*,SDC=$(TILE_SDC) CORNER=$*)
+	grep -h "^tile views" $(@D)/tile_views_$*.log
 
-$(TILE_LEF): $(TILE_LAYOUT)/tile_place.odb flow/tile_abstract.tcl $(FLOW_COMMON)
+$(TILE_LEF): $(TILE_LAYOUT)/final.odb flow/tile_abstract.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/tile_abstract.tcl,tile_abstract,)
 
 doc/pdec_tile.png: $(TILE_PLACED_DEF) flow/picture.tcl
