@@ -46,6 +46,11 @@ bench: bench-verilator bench-four-state
 reset-check: reset-check-rtl reset-check-netlist
 
 # SIGN-OFF
+# The tile's IR feed points follow its final grid and the top's M7 pitch.
+.PHONY: tile-sources
+tile-sources: $(BUILD_DIR)/layout/pdec_tile/final.def
+	python3 scripts/tile_sources.py --def $< --pitch 5.4 --out signoff/pdec_tile.sources.toml
+
 .PHONY: early early-tile early-top signoff-tile signoff-top
 early: early-tile early-top
 

@@ -49,8 +49,22 @@ set scan_enable_fanout 24
 # TILE PLACEMENT
 set tile_density 0.68
 set tile_slack_target -50              ;# ps at the slow corner
+
+# TILE CLOCK TREE
 set tile_clock_latency 200             ;# ps, the tile's share of the insertion delay
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_wire_layer M5
+set tile_clock_layers {M4 M6}
+set tile_repair_corners {slow fast}
+set tile_hold_margin 10                ;# ps over the SDC's hold uncertainty
+set tile_setup_margin 0
+set input_buffer BUFx2_ASAP7_75t_R
+
+# TILE ROUTING
+set tile_layer_adjustment 0.25         ;# share of each layer's tracks kept from global routing
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}  ;# every Vt, to match the implant beside each gap
 
 # TILE DROP
 set tile_ir_budget_pct 0.8

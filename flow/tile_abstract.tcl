@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $out/tile_place.odb
+read_db $out/final.odb
 
 # ABSTRACT
 # The abstract declares the mirror symmetry, since the east column is the same

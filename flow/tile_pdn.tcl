@@ -28,5 +28,6 @@ add_pdn_stripe -grid tile -layer M6 -width $tile_m6_width -spacing $tile_m6_spac
 add_pdn_connect -grid tile -layers {M1 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
+puts "tile grid: [cap_rail_vias] rail vias capped on M2"
 
 save_stage tile_pdn

@@ -1,4 +1,4 @@
-include = "signoff/pdec_tile.limits.toml"
+include = ["signoff/pdec_tile.limits.toml", "signoff/pdec_tile.sources.toml"]
 design = "designs/pdec_tile.json"
 
 [files]
@@ -65,3 +65,8 @@ output_pct = [0, 20]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or test logic of its own; the pin is kept so that every level takes the same test signals"
