@@ -11,6 +11,9 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 1     tile synthesis, D = 3         95d6235   0 (est.)      0         n/a    n/a       n/a    6,455         ``r01_first_synthesis.rst``
 2     tile placement, D = 3         a07ded9   +14.4         0         n/a    n/a       n/a    6,455         ``r02_first_placement.rst``
 2     top placement                 a07ded9   +23.1         0         n/a    n/a       n/a    6,624         ``r02_first_placement.rst``
+3     tile route, D = 3             85aff86   +21.0         0         +11.2  3 tracks  0      3,105         ``r03_newest_layer.rst``
+3     top placement                 85aff86   +71.0         0         n/a    n/a       n/a    see record    ``r03_newest_layer.rst``
+4     tile sign-off, whole          0480a65   +37.8         0         +9.9   1 track   0      3,705 placed  ``r04_tile_signoff.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.
