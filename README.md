@@ -7,45 +7,49 @@ The block is eight hardened tiles (`pdec_tile`) and a top (`pdec_top`) in ASAP7 
 
 ![placed top: eight tiles in two mirrored columns with their SRAMs in the spine](doc/pdec_top.png)
 
-The design is **not signed off**.
-This state is a trial netlist: the RTL, the testbench and the reference model are complete at full size, both levels are synthesized and placed on their floorplans with the real scan and constraints, and nothing is routed yet.
+The design is **not signed off** as a whole.
+The tile (`pdec_tile`) passes sign-off (`SIGNOFF PASS`, run 4): it is routed, with a GDS, from the full-size RTL at window depth 3.
+The top (`pdec_top`) is synthesized and placed on the routed tile's views, and has no clock tree or routing yet, so every check that reads them stands open in `signoff/pending`.
 
 ## Targets
 
-Figures come from commit `a07ded9` and the runs named in [runs/](runs/README.rst), unless a row says otherwise.
+Figures come from the runs named in [runs/](runs/README.rst) and the commit in each row.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| core clock, setup at SS, placed tile | 1.0 ns, within 50 ps before routing | +14.4 ps (run 2, ideal clocks) | met at placement |
-| core clock, setup at SS, placed top | 1.0 ns | +23.1 ps (run 2, ideal clocks) | met at placement |
-| hold at SS and FF, OCV 5% | 8 ps uncertainty | not routed | open |
-| tile cells | about 24,000 planned; 72,000 at synthesis | 50,097 at D = 3 (run 1) | over the plan, under the limit |
-| top cells | about 14,000 planned; 42,000 at synthesis | 32,524 (run 2) | over the plan, under the limit |
-| patch-round time (`patch_cycles`) | at most 48 cycles | 46 (`+test=full`, Verilator) | met |
-| insertion delay, corner to any flop | under 600 ps | no clock tree yet | open |
-| skew across both levels | under 100 ps | no clock tree yet | open |
-| tile outline | 1:1.2 at 58%, pins on the spine edge, M1 to M6 | 97.12 x 116.64 um, 57.9%, 709 pins east | met |
-| top channels | at most 10 um, M1 to M7 | 8.74 um | met |
-| SLVT share | at most 25% | 3.9% of the placed tile | met at placement |
-| flops behind clock gates | at least 95%, with a top gate per tile | 99.6% in the tile, 85.9% at the top, about 97.6% overall | met at synthesis |
-| idle and half-load power | at most 15% and 62% of full load | not measured | open |
-| SRAM enables in idle | low for the whole run | not measured on a netlist | open |
-| static IR drop | 3% per rail at 1.25 x full load | estimate only (see runs) | open |
+| target | limit | measured | run, commit | state |
+|---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 4, `0480a65` | met |
+| top sign-off | SIGNOFF PASS | not routed | | open |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met | tile +37.8 ps (sign-off); top +71.0 ps placed, ideal clocks | 4, 3 | tile met, top open |
+| hold at SS and FF, 8 ps | met | tile +9.9 ps at FF (sign-off); top not routed | 4 | tile met, top open |
+| tile cells | about 24,000 | 23,178 at D = 3 | 3, `85aff86` | met |
+| top cells | about 14,000 | 32,665 | 3, `85aff86` | over the estimate, under the 42,000 that synthesis may hold |
+| patch-round time | at most 48 cycles | 41 (`FIGURE patch_cycles`, `+test=full`) | 4 | met |
+| insertion delay, corner to any flop | under 600 ps (built to 500 +-50) | tile 160.9 ps from its pin; top has no tree | 4 | open |
+| skew across both levels | under 100 ps | tile 23.3 ps; top has no tree | 4 | open |
+| tile outline | 1:1.2 at 58%, pins on the spine edge, M1 to M6 | 67.58 x 81.27 um, 57.9%, 709 pins on the east edge, M2 to M6 used | 4 | met |
+| top channels and layers | at most 10 um, M1 to M7 | 8.78 um; placed only | 3 | met at placement |
+| SLVT share | at most 25% | tile 6.0%, top 4.3% (placed) | 3 | met |
+| flops behind clock gates | at least 95%, a top gate per tile | tile 99.3%, top 85.9%, about 96% over both levels (synthesis) | 3 | met at synthesis |
+| idle and half-load power | at most 15% and 62% of full load | not measured on the final netlists yet | | open |
+| SRAM enables in idle | low for the whole run | not measured on a netlist yet | | open |
+| static IR drop | 3% per rail at 1.25 x full load (tile 0.8%, top 1.6%) | tile 0.30% at its workload, fed at the M7 crossings | 4 | tile met, top open |
+| coverage | 90% of lines and branches | 99.3% and 99.2% | CI, `e01c67d` | met |
+| mutants | 26 of 30, 14 of 20 in control | passed at both levels; survivors listed in runs | CI, `e01c67d` | met, survivors open |
 
 ## Using it
 
 The project needs the machine's `signoff` command, Verilator, OpenROAD, Yosys and KLayout, and the four tools named in [tools/README.rst](tools/README.rst).
 From the repository root, with `build/` pointing at a scratch folder:
 
-    make synth-tile place-tile views-tile    # tile through placement and its views
-    make synth-top place-top                 # top on the placed tile
+    make synth-tile place-tile route-tile gds-tile views-tile   # tile to GDS and its views
+    make synth-top place-top                 # top on the routed tile's views
     make eq-tile-placed                      # placed tile against the RTL
     make bench                               # the ten runs in both simulators
     python3 model/test_model.py              # the reference model's own tests
     make test                                # everything that CI runs
 
 The test command is `make test`, which `.ci/run` calls after installing what it needs.
-It runs the model's tests, `signoff run --only lock,design,bench` at both levels, the mutants once the bench passes, the tile through global placement, equivalence of that placed netlist with the RTL, the four-state reset check, `signoff run --early` at both levels and the floorplan check.
+It runs the model's tests, `signoff run --only lock,design,bench` at both levels, the mutants and coverage once the bench passes, the tile through global placement, equivalence of that placed netlist with the RTL, the four-state reset check, `signoff run --early` at both levels and the floorplan check.
 
 ## Where things are
 
@@ -65,6 +69,8 @@ It runs the model's tests, `signoff run --only lock,design,bench` at both levels
 
 ## Open
 
-Every item that sign-off or our own checks still fail stands in `signoff/pending` with its reason.
-The largest are the missing clock trees, routing and GDS, and every check that reads them (timing with parasitics, power, IR drop, DRC and LVS).
-The tile is twice the planned size, so the top is 341.5 x 531.9 um against the planned 250 x 360 um, and the farthest tile clock pin is about 720 um from the corner.
+Every item that sign-off still fails stands in `signoff/pending` with its reason, and all of them belong to the top.
+The top needs its clock tree (the trunk from the southwest corner to the spine centre), hold repair into the SRAMs, routing and a GDS, and then its whole sign-off run.
+Our own checks of power ratios, SRAM enables in idle and clock gating over both levels are written in `scripts/`, but wait for the top's final netlist.
+The flat checks (`make scan-shift`, `make flat-timing`, `make clock-tree`) run on what exists: the scan shift passes at both levels, flat hold at FF misses by 5 ps at the unrepaired top, and the clock-tree check fails while the top has no tree.
+The RTL is not frozen yet.
