@@ -114,11 +114,13 @@ doc/pdec_tile.png: $(TILE_PLACED_DEF) flow/picture.tcl
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(TILE_LAYOUT)/picture.log 2>&1 || (tail -20 $(TILE_LAYOUT)/picture.log; exit 1)
 
 # TOP
-.PHONY: floorplan-top pdn-top scan-top place-top ir-top picture-top
+.PHONY: floorplan-top pdn-top scan-top place-top cts-top route-top ir-top picture-top
 floorplan-top: $(TOP_LAYOUT)/top_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/top_pdn.odb
 scan-top: $(TOP_LAYOUT)/top_scan.odb
 place-top: $(TOP_LAYOUT)/top_place.odb
+cts-top: $(TOP_LAYOUT)/top_cts.odb
+route-top: $(TOP_LAYOUT)/top_route.odb
 ir-top: $(TOP_LAYOUT)/top_ir.log
 picture-top: doc/pdec_top.png
 
@@ -140,6 +142,21 @@ $(TOP_LAYOUT)/top_place.odb: $(TOP_LAYOUT)/top_scan.odb $(TOP_SDC) flow/top_plac
 	grep -h "^top " $(@D)/top_place.log
 
 $(TOP_PLACED_DEF): $(TOP_LAYOUT)/top_place.odb
+
+# The tree and its repair see the tile at both corners.
+TOP_CORNER_VIEWS := TILE_LIB_SLOW=$(TILE_SLOW_LIB) TILE_LIB_FAST=$(TILE_LAYOUT)/pdec_tile_fast.lib
+TOP_CTS_ARGS := -max_skew 20
+
+$(TOP_LAYOUT)/top_cts.odb: $(TOP_LAYOUT)/top_place.odb $(TOP_SDC) $(TILE_SLOW_LIB) $(TILE_LAYOUT)/pdec_tile_fast.lib flow/top_cts.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_cts.tcl,top_cts,SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS) CTS_ARGS="$(TOP_CTS_ARGS)")
+	grep -h "^top cts" $(@D)/top_cts.log
+
+$(TOP_LAYOUT)/top_route.odb: $(TOP_LAYOUT)/top_cts.odb $(TOP_SDC) flow/top_route.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_route.tcl,top_route,SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS))
+	grep -h "^top global route\|^top route\|GRT-9010\|GRT-9011" $(@D)/top_route.log
+	grep -h "DRT-0199" $(@D)/top_route.log | tail -1
+	grep -h "DRT-0199" $(@D)/top_route.log | tail -1 | grep -q " = 0\.$$" \
+	    || (echo "top route: the router left violations"; rm -f $@; exit 1)
 
 # The router cannot give the tiles and SRAMs their power for the drop
 # analysis, so OpenROAD runs this step on the placed DEF.
