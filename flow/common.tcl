@@ -83,13 +83,13 @@ proc save_stage {name} {
 }
 
 # Worst setup and hold slack of each corner, in ps.
-proc report_corner_slack {stage} {
+proc report_corner_slack {stage {level tile}} {
   set scenes [sta::scenes]
   foreach scene $scenes {
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
     set label [expr {[llength $scenes] > 1 ? "$stage [$scene name]" : $stage}]
-    puts [format "tile %s: setup %+.1f ps, hold %+.1f ps" $label $setup $hold]
+    puts [format "%s %s: setup %+.1f ps, hold %+.1f ps" $level $label $setup $hold]
   }
   report_tns -max -digits 1
   report_tns -min -digits 1
@@ -156,4 +156,99 @@ proc cap_rail_vias {} {
     }
   }
   return $count
+}
+
+# Clock arrivals are read with the derates off, which gives the midpoint of
+# the early and late arrival at the slow corner while both corners are loaded.
+proc without_derates {script} {
+  unset_timing_derate
+  uplevel 1 $script
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Clock arrival at the top's flops, or at the SRAMs' clock pins, in ps.
+proc top_flop_arrivals {clock {kind flops}} {
+  set times {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {([get_property $cell ref_name] eq $::sram_master) != ($kind eq "srams")} {
+      continue
+    }
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  lsort -real $times
+}
+
+proc tile_clock_pins {} {
+  lmap inst [get_cells -hierarchical -filter "ref_name == pdec_tile"] {
+    get_pins -of_objects $inst -filter "lib_pin_name == clk"
+  }
+}
+
+# Clock arrival at the top's flops and at the tiles' flops, the latter as the
+# arrival at each tile's pin plus the tile's own insertion from its slow view.
+proc report_top_clock {stage clock} {
+  without_derates { report_top_arrivals $stage $clock }
+}
+
+proc report_top_arrivals {stage clock} {
+  set flops [top_flop_arrivals $clock]
+  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  puts [format "top %s: %s at %d top flops from %.1f to %.1f ps, mean %.1f" $stage $clock \
+    [llength $flops] [lindex $flops 0] [lindex $flops end] $mean]
+  set srams [top_flop_arrivals $clock srams]
+  if {[llength $srams] > 0} {
+    puts [format "top %s: %s at %d SRAMs from %.1f to %.1f ps" $stage $clock [llength $srams] \
+      [lindex $srams 0] [lindex $srams end]]
+  }
+  set earliest [lindex $flops 0]
+  set latest [lindex $flops end]
+  lassign $::tile_clock_insertion tile_first tile_mean tile_last
+  foreach pin [tile_clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "top %s: %s %.1f ps, its flops about %.1f ps" $stage [get_full_name $pin] $arrival \
+      [expr {$arrival + $tile_mean}]]
+    set earliest [expr {min($earliest, $arrival + $tile_first)}]
+    set latest [expr {max($latest, $arrival + $tile_last)}]
+  }
+  puts [format "top %s: %s skew %.1f ps at the flops of both levels, latest flop %.1f ps (target %d +- %d)" \
+    $stage $clock [expr {$latest - $earliest}] $latest $::top_clock_target $::top_clock_tolerance]
+}
+
+# Cells and use of each sram_port strip.
+proc report_sram_strips {stage} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set area 0
+    set count 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        incr count
+      }
+    }
+    set box_area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    puts [format "top %s: %s %d cells, %.1f%% of its area" $stage [$region getName] $count [expr {100 * $area / $box_area}]]
+  }
+}
+
+# Drivers of every clock net: the tree's buffers, its gates and the delay cells.
+proc clock_tree_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      lappend cells [get_cells [[$driver getInst] getName]]
+    }
+  }
+  return $cells
 }

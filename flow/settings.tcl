@@ -110,3 +110,17 @@ set top_density 0.6
 set top_ir_budget_pct 1.6
 set tile_power 0.030                   ;# W, the placed tile's own estimate
 set sram_power 0.003                   ;# W, an SRAM while accessed
+
+# TOP CLOCK TREE
+set top_repair_corners {slow fast}
+set top_clock_layers {M4 M7}
+set top_clock_target 500               ;# ps from the clk pin to the top's flops at SS
+set top_clock_tolerance 50
+set top_delay_buffer BUFx4_ASAP7_75t_SL
+set top_hold_margin 10                 ;# ps over the SDC's hold uncertainty
+set top_setup_margin 0
+
+# TOP ROUTING
+set top_layer_adjustment 0.25
+set tile_clock_insertion {137.7 146.6 159.7}  ;# ps at SS from the tile's pin to its first, mean and last flop
+set top_tile_match 5                   ;# ps, tile flops' mean against the top's

@@ -39,7 +39,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # TILES
-define_pdn_grid -name tiles -macro -cells pdec_tile -grid_over_pg_pins -halo 0
+# The core straps stop a halo short of each tile, since an M6 strap that ran
+# up to the pin edge closed the tile's M6 pins at its height to the router.
+define_pdn_grid -name tiles -macro -cells pdec_tile -grid_over_pg_pins -halo $top_macro_halo
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # SRAMS
@@ -51,5 +53,6 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+puts "top grid: [cap_rail_vias] rail vias capped on M2"
 
 save_stage top_pdn
