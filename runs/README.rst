@@ -14,6 +14,7 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 3     tile route, D = 3             85aff86   +21.0         0         +11.2  3 tracks  0      3,105         ``r03_newest_layer.rst``
 3     top placement                 85aff86   +71.0         0         n/a    n/a       n/a    see record    ``r03_newest_layer.rst``
 4     tile sign-off, whole          0480a65   +37.8         0         +9.9   1 track   0      3,705 placed  ``r04_tile_signoff.rst``
+5     top route, sign-off slack     1442357   +52.8         0         +9.8   none hard 0      see record    ``r05_top_route.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.

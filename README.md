@@ -9,7 +9,7 @@ The block is eight hardened tiles (`pdec_tile`) and a top (`pdec_top`) in ASAP7 
 
 The design is **not signed off** as a whole.
 The tile (`pdec_tile`) passes sign-off (`SIGNOFF PASS`, run 4): it is routed, with a GDS, from the full-size RTL at window depth 3.
-The top (`pdec_top`) is synthesized and placed on the routed tile's views, and has no clock tree or routing yet, so every check that reads them stands open in `signoff/pending`.
+The top (`pdec_top`) is routed on the tile's views with no violation (run 5), and sign-off's timing on that routed database passes every setup and hold item, but it has no final database or GDS yet, so its whole sign-off run has not been made and its checks stand open in `signoff/pending`.
 
 ## Targets
 
@@ -18,16 +18,16 @@ Figures come from the runs named in [runs/](runs/README.rst) and the commit in e
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 4, `0480a65` | met |
-| top sign-off | SIGNOFF PASS | not routed | | open |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met | tile +37.8 ps (sign-off); top +71.0 ps placed, ideal clocks | 4, 3 | tile met, top open |
-| hold at SS and FF, 8 ps | met | tile +9.9 ps at FF (sign-off); top not routed | 4 | tile met, top open |
+| top sign-off | SIGNOFF PASS | routed, no final database or GDS | 5, `1442357` | open |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met | tile +37.8 ps; top +52.8 ps (sign-off on the routed DEF, tile by its views) | 4, 5 | met, top not yet by a whole run |
+| hold at SS and FF, 8 ps | met | tile +9.9 ps at FF; top +9.8 ps at FF (sign-off on the routed DEF) | 4, 5 | met, top not yet by a whole run |
 | tile cells | about 24,000 | 23,178 at D = 3 | 3, `85aff86` | met |
 | top cells | about 14,000 | 32,665 | 3, `85aff86` | over the estimate, under the 42,000 that synthesis may hold |
 | patch-round time | at most 48 cycles | 41 (`FIGURE patch_cycles`, `+test=full`) | 4 | met |
-| insertion delay, corner to any flop | under 600 ps (built to 500 +-50) | tile 160.9 ps from its pin; top has no tree | 4 | open |
-| skew across both levels | under 100 ps | tile 23.3 ps; top has no tree | 4 | open |
+| insertion delay, corner to any flop | under 600 ps (built to 500 +-50) | 446 to 502 ps, mean 464 ps (flow's extraction, tile flops at pin + 147 ps); sign-off's top latency 456 ps | 5 | within the limit by the flow's figures, not yet by our flat check |
+| skew across both levels | under 100 ps | 56.7 ps (flow's extraction); tile alone 23.3 ps | 5, 4 | within the limit by the flow's figures, not yet by our flat check |
 | tile outline | 1:1.2 at 58%, pins on the spine edge, M1 to M6 | 67.58 x 81.27 um, 57.9%, 709 pins on the east edge, M2 to M6 used | 4 | met |
-| top channels and layers | at most 10 um, M1 to M7 | 8.78 um; placed only | 3 | met at placement |
+| top channels and layers | at most 10 um, M1 to M7 | 8.78 um; routed on M2 to M7 | 5 | met |
 | SLVT share | at most 25% | tile 6.0%, top 4.3% (placed) | 3 | met |
 | flops behind clock gates | at least 95%, a top gate per tile | tile 99.3%, top 85.9%, about 96% over both levels (synthesis) | 3 | met at synthesis |
 | idle and half-load power | at most 15% and 62% of full load | not measured on the final netlists yet | | open |
@@ -70,7 +70,8 @@ It runs the model's tests, `signoff run --only lock,design,bench` at both levels
 ## Open
 
 Every item that sign-off still fails stands in `signoff/pending` with its reason, and all of them belong to the top.
-The top needs its clock tree (the trunk from the southwest corner to the spine centre), hold repair into the SRAMs, routing and a GDS, and then its whole sign-off run.
+The top needs a buffer tree on `test_mode`, three strip clock nets within the 60 ps slew, its final database and GDS, and then its whole sign-off run.
+Its tree is the tree builder's own, with the SRAM clock pins up to 110 ps early, and not yet the hand-placed trunk that the plan describes.
 Our own checks of power ratios, SRAM enables in idle and clock gating over both levels are written in `scripts/`, but wait for the top's final netlist.
 The flat checks (`make scan-shift`, `make flat-timing`, `make clock-tree`) run on what exists: the scan shift passes at both levels, flat hold at FF misses by 5 ps at the unrepaired top, and the clock-tree check fails while the top has no tree.
 The RTL is not frozen yet.
