@@ -42,6 +42,7 @@
       "+test=full",
       "+test=backpressure",
       "+test=errors",
+      "+test=local",
       "+test=bist",
       "+test=apb",
       "+test=reset_core",

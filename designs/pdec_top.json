@@ -43,6 +43,7 @@
       "+test=full",
       "+test=backpressure",
       "+test=errors",
+      "+test=local",
       "+test=bist",
       "+test=apb",
       "+test=reset_core",

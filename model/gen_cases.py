@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lattice
 from lattice import QUBITS, STABILIZERS, qubit_index, stabilizer_index
-from pdec_model import DEPTH, PATCHES, Predecoder, make_word, tile_of
+from pdec_model import DEPTH, ENTRIES, PATCHES, TILES, Predecoder, make_word, tile_of
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 ALL_PATCHES = (1 << PATCHES) - 1
@@ -50,7 +50,7 @@ def dense_noise(generator):
 
 # CASE RUNNER
 
-def run_case(name, enables, rounds, flush):
+def simulate(enables, rounds, flush):
     block = Predecoder()
     block.write_enables(enables)
     for beats in rounds:
@@ -59,7 +59,11 @@ def run_case(name, enables, rounds, flush):
     if flush:
         for index in range(4):
             block.write_enable_register(index, 0)
+    return block
 
+
+def run_case(name, enables, rounds, flush):
+    block = simulate(enables, rounds, flush)
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     beats = [word for round_beats in rounds for word in round_beats]
@@ -222,10 +226,183 @@ def review_case():
     return run_case("review", enables, rounds, flush=True)
 
 
+# LOCAL RULES
+# Patterns of defects without erasures, so that the flood and the peel leave them to the local
+# rules. Two patterns of one patch never touch in space or time, so each one evolves on its own.
+# A time pair in layers 1 and 2 that fails can still form one job later and change no output, so
+# each one is followed by a third defect in the next round, which would then crowd it.
+
+SPACE = [dict(lattice.SPACE_NEIGHBOURS[s]) for s in range(STABILIZERS)]
+LOCAL_ROUNDS_LIMIT = 64
+
+# the three ways to split the four directions into two pairs: two lines or two Ls
+DIRECTION_SPLITS = (((1, 4), (2, 3)), ((1, 2), (3, 4)), ((1, 3), (2, 4)))
+
+
+def middles(s, choice):
+    """Pairs of neighbours of s that make s the crowded middle of three, through every direction."""
+    directions = sorted(SPACE[s])
+    if len(directions) == 4:
+        return [[SPACE[s][d] for d in pair] for pair in DIRECTION_SPLITS[choice % 3]]
+    if len(directions) >= 2:
+        return [[SPACE[s][d] for d in directions[:2]]]
+    return []
+
+
+def line_from(s, choice):
+    """A neighbour of s and one of its own, so that s ends a line or an L of three."""
+    options = [(middle, end) for middle in SPACE[s].values() for end in SPACE[middle].values() if end != s]
+    return options[choice % len(options)]
+
+
+def diamonds():
+    """Every 2x2 cluster of one graph: the four plaquettes around one plaquette of the other type."""
+    found = []
+    for s, (i, j) in enumerate(lattice.PLAQUETTES):
+        corners = [(i + 1, j + 1), (i + 2, j), (i + 1, j - 1)]
+        if all(corner in lattice.STABILIZER_AT for corner in corners):
+            found.append([s] + [lattice.STABILIZER_AT[corner] for corner in corners])
+    return found
+
+
+def local_patterns(choice):
+    """The patterns of one tile as (cells, gap) with cells a list of (round offset, stabilizer) and
+    gap the offset of the first round after a gap in the round numbers, or None. Larger first."""
+    crossing = []
+    larger = []
+    smaller = []
+    for s in range(STABILIZERS):
+        neighbour = SPACE[s][sorted(SPACE[s])[(s + choice) % len(SPACE[s])]]
+
+        # a chain of three rounds whose last two pair in time in layers 0 and 1 beside a cut edge,
+        # then a fresh space pair after the gap
+        middle, end = line_from(s, choice + s + 3)
+        crossing.append(([(0, s), (0, middle), (0, end), (1, s), (2, s), (3, s), (3, neighbour)], 3))
+
+        # a space pair freed in layer 0 beside a cut edge, then a time pair and a third defect after
+        # the gap
+        crossing.append(([(0, s), (1, s), (1, neighbour), (2, s), (3, s), (4, s)], 2))
+
+        # blocked by an older crowd, then alone in layer 0
+        middle, end = line_from(s, choice + s + 2)
+        larger.append(([(0, s), (0, middle), (0, end), (1, s)], None))
+
+        for ends in middles(s, choice + s):
+            larger.append(([(0, s)] + [(0, t) for t in ends], None))
+        if len(SPACE[s]) >= 3:
+            arms = sorted(SPACE[s].values())
+            if (s + choice) % 2:
+                arms = arms[:3]
+            larger.append(([(0, s)] + [(0, t) for t in arms], None))
+        smaller.append(([(0, s)], None))
+
+    # ends of lines that no middle above gave
+    ends = {s for cells, _ in larger if len(cells) == 3 for _, s in cells[1:]}
+    for s in range(STABILIZERS):
+        if s not in ends:
+            middle, end = line_from(s, choice)
+            larger.append(([(0, s), (0, middle), (0, end)], None))
+
+    # every plaquette in some 2x2 cluster
+    covered = set()
+    for cluster in diamonds():
+        if not covered.issuperset(cluster):
+            larger.append(([(0, s) for s in cluster], None))
+            covered.update(cluster)
+
+    # each edge once as a fresh pair and once as a pair freed in layer 0, whose older end
+    # alternates so that every plaquette is the older end of some pair
+    older_ends = [0] * STABILIZERS
+    for s in range(STABILIZERS):
+        for t in sorted(SPACE[s].values()):
+            if s < t:
+                smaller.append(([(0, s), (0, t)], None))
+                first, second = (s, t) if older_ends[s] <= older_ends[t] else (t, s)
+                older_ends[first] += 1
+                larger.append(([(0, first), (1, first), (1, second)], None))
+    return crossing, larger + smaller
+
+
+class Timeline:
+    """Defects of one patch by round. A gap in the round numbers comes before each round in gaps."""
+
+    def __init__(self, gaps):
+        self.cells = [set() for _ in range(LOCAL_ROUNDS_LIMIT)]
+        self.gaps = gaps
+
+    def fits(self, cells, start, gap=None):
+        span = max(offset for offset, _ in cells)
+        if any(start < other <= start + span for other in self.gaps if other != gap):
+            return False
+        for offset, s in cells:
+            index = start + offset
+            if self.cells[index] & set(SPACE[s].values()) or any(s in near for near in self.cells[max(index - 1, 0):index + 2]):
+                return False
+        return True
+
+    def place(self, cells, start):
+        for offset, s in cells:
+            self.cells[start + offset].add(s)
+
+
+def pack_tile(timelines, choice):
+    """Place every pattern of one tile in the earliest round of any of its patches where it touches
+    no other. A pattern that must span a gap goes across one, and no other pattern does."""
+    crossing, others = local_patterns(choice)
+    for index, (cells, offset) in enumerate(crossing):
+        for shift in range(len(timelines)):
+            timeline = timelines[(index + shift) % len(timelines)]
+            gap = next((gap for gap in timeline.gaps if timeline.fits(cells, gap - offset, gap)), None)
+            if gap is not None:
+                timeline.place(cells, gap - offset)
+                break
+        else:
+            raise RuntimeError("no gap left for a pattern across it")
+    for cells, _ in others:
+        span = max(offset for offset, _ in cells)
+        for start in range(LOCAL_ROUNDS_LIMIT - span):
+            free = [timeline for timeline in timelines if timeline.fits(cells, start)]
+            if free:
+                free[0].place(cells, start)
+                break
+        else:
+            raise RuntimeError("%d rounds are not enough for the local case" % LOCAL_ROUNDS_LIMIT)
+
+
+def local_rounds():
+    generator = random.Random(606)
+    timelines = {}
+    for tile in range(TILES):
+        patches = [TILES * entry + tile for entry in range(ENTRIES)]
+        tile_timelines = [Timeline(gaps=[3 + entry % 3, 6 + entry % 3]) for entry in range(ENTRIES)]
+        pack_tile(tile_timelines, tile)
+        timelines.update(zip(patches, tile_timelines))
+    count = 1 + max(index for timeline in timelines.values() for index, cells in enumerate(timeline.cells) if cells)
+
+    # round numbers, with patches 0 to 15 across the wrap from 255 to 0
+    numbers = {}
+    for patch, timeline in timelines.items():
+        number = 250 + patch % 5 if patch < 16 else generator.randrange(256)
+        numbers[patch] = []
+        for index in range(count):
+            number += 2 if index in timeline.gaps else 1
+            numbers[patch].append(number % 256)
+    rounds = []
+    for index in range(count):
+        beats = [make_word(sum(1 << s for s in timelines[patch].cells[index]), 0, patch, numbers[patch][index])
+                 for patch in range(PATCHES)]
+        rounds.append(shuffled(generator, beats))
+    return rounds
+
+
+def local_case():
+    return run_case("local", ALL_PATCHES, local_rounds(), flush=True)
+
+
 def main():
     lattice.check()
     for name, case in (("idle", idle_case), ("half", half_case), ("full", full_case),
-                       ("errors", errors_case), ("review", review_case)):
+                       ("errors", errors_case), ("review", review_case), ("local", local_case)):
         block, beats = case()
         timeouts = sum(job.result.counts.timeout for job in block.jobs)
         steps = max((job.result.flood_steps for job in block.jobs), default=0)

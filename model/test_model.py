@@ -6,9 +6,10 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lattice
-from lattice import BOUNDARY, NEIGHBOUR, NODE, NW, NE, SW, SE, STABILIZERS, qubit_index, stabilizer_index
-from pdec_model import (COUNTER_NAMES, DEPTH, Predecoder, decode_window, flood_layer, make_word, peel_layer,
-                        slot_address, word_erasures, word_events, word_patch, word_round)
+from lattice import (BOUNDARY, DIRECTION_NAMES, NEIGHBOUR, NODE, NW, NE, SW, SE, SPACE_NEIGHBOURS, STABILIZERS,
+                     qubit_index, stabilizer_index)
+from pdec_model import (COUNTER_NAMES, DEPTH, TILES, Predecoder, bits_of, decode_window, flood_layer, make_word,
+                        peel_layer, slot_address, word_erasures, word_events, word_patch, word_round)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 X_ENDS = lattice.edge_ends("X")
@@ -491,9 +492,103 @@ class OlderLayerTest(unittest.TestCase):
         self.assertGreater(checked, 1000)
 
 
+def local_ways(jobs):
+    """How the local rules met each defect: {(tile, layer, s): ways}, from the parity after the peel.
+    A partner is named by its direction, or older or newer in time."""
+    seen = {}
+    for job in jobs:
+        result = job.result
+        parity = [bits_of(value, STABILIZERS) for value in result.after_peel]
+
+        def partners(layer, s):
+            found = [(DIRECTION_NAMES[d], layer, t) for d, t in SPACE_NEIGHBOURS[s] if parity[layer][t]]
+            cut = []
+            for side, other, edge in (("older", layer - 1, layer - 1), ("newer", layer + 1, layer)):
+                if 0 <= other < DEPTH and parity[other][s]:
+                    if result.time_edges[edge]:
+                        found.append((side, other, s))
+                    elif result.valid[other]:
+                        cut.append(side)
+            return found, cut
+
+        def single(layer, s):
+            return parity[layer][s] and len(partners(layer, s)[0]) == 1
+
+        for layer in range(DEPTH):
+            for s in range(STABILIZERS):
+                if not parity[layer][s]:
+                    continue
+                found, cut = partners(layer, s)
+                singles = [single(other, t) for _, other, t in found]
+                ways = set()
+                if not found:
+                    ways.add("lone")
+                elif len(found) == 1:
+                    kind = found[0][0]
+                    if singles[0]:
+                        ways.add("pair " + kind)
+                        ways.update("pair beside a cut " + side for side in cut)
+                    else:
+                        ways.add("blocked " + (kind if kind in ("older", "newer") else "space"))
+                elif not any(singles):
+                    ways.add("packed crowd")
+                elif len(found) == 2:
+                    ways.update("crowd without " + found[index][0] for index in (0, 1) if singles[1 - index])
+                else:
+                    ways.add("wide crowd")
+                seen.setdefault((job.patch % TILES, layer, s), set()).update(ways)
+    return seen
+
+
+def required_ways(layer, s):
+    """The ways that every plaquette must meet in each layer. A space pair cannot form in layer 1,
+    since both its ends were single in the job before. A crowd of two must lose each of its space
+    partners in turn, and a pair must form beside a cut time edge."""
+    directions = [DIRECTION_NAMES[d] for d, _ in SPACE_NEIGHBOURS[s]]
+    sides = [side for side, present in (("older", layer > 0), ("newer", layer < DEPTH - 1)) if present]
+    ways = {"lone", "blocked space"} | {"crowd without " + direction for direction in directions}
+    if len(directions) >= 2:
+        ways.add("packed crowd")
+    if len(directions) >= 3:
+        ways.add("wide crowd")
+    if layer != 1:
+        ways |= {"pair " + direction for direction in directions}
+    for side in sides:
+        ways |= {"pair " + side, "blocked " + side, "pair beside a cut " + side}
+    return ways
+
+
+class LocalCaseTest(unittest.TestCase):
+    def test_every_way_everywhere(self):
+        """The local case meets every plaquette of every tile in each layer in each way."""
+        import gen_cases
+        block = gen_cases.simulate(gen_cases.ALL_PATCHES, gen_cases.local_rounds(), flush=True)
+        seen = local_ways(block.jobs)
+        missing = [(tile, layer, s, sorted(required_ways(layer, s) - seen.get((tile, layer, s), set())))
+                   for tile in range(TILES) for layer in range(DEPTH) for s in range(STABILIZERS)
+                   if not required_ways(layer, s) <= seen.get((tile, layer, s), set())]
+        self.assertEqual(missing[:5], [], "%d of %d cell positions miss a way" % (len(missing), TILES * DEPTH * STABILIZERS))
+
+    def test_no_space_pair_in_layer_1(self):
+        """Random rounds, some with erasures, never give a space pair in layer 1."""
+        block = Predecoder()
+        block.write_enables((1 << 128) - 1)
+        generator = random.Random(88)
+        for _ in range(6):
+            for patch in range(128):
+                events = sum(1 << s for s in range(STABILIZERS) if generator.random() < 0.15)
+                erasures = sum(1 << q for q in range(lattice.QUBITS) if generator.random() < 0.1) if patch % 2 else 0
+                block.ingress(make_word(events, erasures, patch, len(block.results[patch])))
+        block.write_enables(0)
+        seen = local_ways(block.jobs)
+        space_pairs = {"pair " + name for name in DIRECTION_NAMES.values()}
+        self.assertFalse(any(space_pairs & ways for (_, layer, _), ways in seen.items() if layer == 1))
+        self.assertTrue(any(space_pairs & ways for (_, layer, _), ways in seen.items() if layer == 0))
+
+
 class CaseFileTest(unittest.TestCase):
     def test_case_files(self):
-        names = ["idle", "half", "full", "errors", "review"]
+        names = ["idle", "half", "full", "errors", "review", "local"]
         for name in names:
             folder = os.path.join(CASES, name)
             with self.subTest(case=name):
@@ -517,7 +612,7 @@ class CaseFileTest(unittest.TestCase):
         self.assertEqual(idle_counts[40], 384)
         sizes = {name: read_hex(os.path.join(CASES, name), "config.hex", 32)[1:3] for name in names}
         self.assertEqual(sizes, {"idle": [384, 0], "half": [640, 448], "full": [640, 896],
-                                 "errors": [324, 247], "review": [30, 42]})
+                                 "errors": [324, 247], "review": [30, 42], "local": [1408, 1664]})
 
     def test_review_timeouts(self):
         """Patch 45 sends rounds 100 to 104 and drains 105 and 106. Only the job of round 101, whose

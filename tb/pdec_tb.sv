@@ -1254,6 +1254,7 @@ module pdec_tb;
       "full": test_load("full", 1'b1);
       "backpressure": test_backpressure();
       "errors": test_errors();
+      "local": run_case("local", 1'b0);
       "bist": test_bist();
       "apb": test_apb();
       "reset_core": test_reset_core();

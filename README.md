@@ -44,7 +44,7 @@ From the repository root, with `build/` pointing at a scratch folder:
     make synth-tile place-tile route-tile gds-tile views-tile   # tile to GDS and its views
     make synth-top place-top                 # top on the routed tile's views
     make eq-tile-placed                      # placed tile against the RTL
-    make bench                               # the ten runs in both simulators
+    make bench                               # the eleven runs in both simulators
     python3 model/test_model.py              # the reference model's own tests
     make test                                # everything that CI runs
 
