@@ -61,7 +61,7 @@ First review
      - BIST started in mid-traffic ran queued jobs on March patterns and took a false fail from a late write-back.
      - minor
      - BIST start stalls ingress, drains every patch, waits for empty queues and tiles, and then owns the ports.
-     - ``+test=bist``; BIST pass on the final netlist
+     - ``+test=bist``, also in gate simulation of the tile's final netlist (run 4); the top's final netlist does not exist yet
    * - R10
      - A defect next to an erased boundary edge, with no partner in reach, went out unpaired.
      - minor
@@ -76,7 +76,7 @@ First review
      - The tile's IR run fed its M6 pins along their whole length, so the M6 between the top's M7 crossings was counted at neither level.
      - minor
      - The tile's IR run is fed only at the M7 crossing points.
-     - tile sign-off drop with those sources (not run yet)
+     - tile sign-off ``ir`` fed at the M7 crossings (run 4, 0.30%)
    * - R13
      - The plan misstated the synthesis cap.
      - minor
@@ -86,7 +86,7 @@ First review
      - About 280 ps of repeated wire reach the farthest tile, which leaves little of 600 ps for the tile's tree.
      - minor
      - 400 ps for the top to the tile pins and 200 ps inside the tile.
-     - flat insertion and skew script (not written yet)
+     - ``make clock-tree`` (written; not yet run on the routed top) and run 5
 
 Second review
 -------------
@@ -129,7 +129,7 @@ Second review
      - Only an upper bound was set on insertion delay, so a neighbour on the same root launching 150 ps earlier could break port hold unseen.
      - serious
      - The insertion delay is built to 500 ps at SS within 50 ps, the figure agreed for the shared root, and port budgets count from the mean arrival at our registers.
-     - flat insertion script (not written yet)
+     - ``make clock-tree`` (written; not yet run on the routed top) and run 5
 
 Review of the architecture changes
 ----------------------------------
