@@ -28,7 +28,7 @@ Figures come from the runs named in [runs/](runs/README.rst) and the commit in e
 | skew across both levels | under 100 ps | 56.7 ps (flow's extraction); tile alone 23.3 ps | 5, 4 | within the limit by the flow's figures, not yet by our flat check |
 | tile outline | 1:1.2 at 58%, pins on the spine edge, M1 to M6 | 67.58 x 81.27 um, 57.9%, 709 pins on the east edge, M2 to M6 used | 4 | met |
 | top channels and layers | at most 10 um, M1 to M7 | 8.78 um; routed on M2 to M7 | 5 | met |
-| SLVT share | at most 25% | tile 7.6% (final), top 6.1% (placed netlist) | `make vt`, `485a412` | met |
+| SLVT share | at most 25% | tile 7.6% (final), top 8.9% (routed DEF) | `make vt`, `485a412` | met |
 | flops behind clock gates | at least 95%, a top gate per tile | 96.8% of 35,958 flops over both levels, 8 of 8 tiles behind their own top gate | `make gating`, `485a412` | met |
 | idle and half-load power | at most 15% and 62% of full load | 37.6% and 67.8% (7.06 and 12.76 of 18.81 mW, TT, routed tile and top) | `make power`, `485a412` | missed |
 | SRAM enables in idle | low for the whole run | 8 of 8 low for the whole idle run on the netlists | `make sram-idle`, `485a412` | met |
@@ -72,6 +72,6 @@ It runs the model's tests, `signoff run --only lock,design,bench` at both levels
 Every item that sign-off still fails stands in `signoff/pending` with its reason, and all of them belong to the top.
 The top needs a buffer tree on `test_mode`, three strip clock nets within the 60 ps slew, its final database and GDS, and then its whole sign-off run.
 Its tree is the tree builder's own, with the SRAM clock pins up to 110 ps early, and not yet the hand-placed trunk that the plan describes.
-The idle and half-load power ratios are missed: the top's own cells draw 6.5 mW in idle against 7.5 mW at full load, so its clock tree, hold buffers and ingress must be gated and thinned before the ratios can hold.
+The idle and half-load power ratios are missed: the top's own cells draw 6.5 mW in idle against 7.5 mW at full load, and 3.76 mW of the idle figure is the top's clock tree of 1,920 buffers (hold buffers draw only 0.08 mW), so the tree and the gates it feeds need coarser gating near the root before the ratios can hold.
 The flat checks (`make scan-shift`, `make flat-timing`, `make clock-tree`) run on what exists: the scan shift passes at both levels, flat hold at FF misses by 5 ps at the unrepaired top, and the clock-tree check fails while the top has no tree.
 The RTL is not frozen yet.
