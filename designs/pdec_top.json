@@ -19,6 +19,7 @@
     "rtl/top/patch_scheduler.sv",
     "rtl/top/sram_port.sv",
     "rtl/top/tile_clock_gate.sv",
+    "rtl/top/unit_clock_gate.sv",
     "rtl/top/egress_merge.sv",
     "rtl/top/apb_regs.sv",
     "rtl/top/event_counters.sv",

@@ -115,7 +115,7 @@ port                dir   width  function
 ``res_tready``      in    1
 ``res_tdata``       out   128
 ``res_tlast``       out   1
-``stat_valid``      out   1      one-clock pulse with the job's counts, with ``job_done``
+``stat_valid``      out   1      one-clock pulse with ``job_done``, the counts below held from the job's commit to the next job's
 ``stat_local``      out   9      defects cleared by the local rules
 ``stat_flood``      out   9      defects cleared by the flood and peel
 ``stat_unpaired``   out   7      defects sent as unpaired

@@ -428,6 +428,28 @@ The clock enters at the southwest corner.
 A trunk runs along the south edge and up the spine to its centre, which is the root of a balanced tree.
 The eight tile clock gates and the top's own gates sit there, and branches of equal length run to each tile's clock pin.
 We give the top 400 ps to the tile pins and the tile 200 ps inside, against the 600 ps limit.
+
+The top's own gates are one for each unit, so that an idle unit stops its whole branch of the tree, not only its last buffers.
+Each gate opens in the clock after one of the events below and stays open one clock after the last of them, so that registers that follow the unit's state settle.
+The scheduler's gate stays open two clocks, because its idle flags follow its state two clocks behind.
+Every gate is open while the core is in reset and while ``scan_en`` is high.
+
+======================= ====================================================== =====================================================================
+gate                     registers behind it                                    opened by
+======================= ====================================================== =====================================================================
+``ingress_clock``        ingress decision stage, the scheduler's lookup copy    a beat held at the ingress, a decision in flight, a drain pick
+``scheduler_clock``      patch state, drains, job queues, dispatch              an accepted beat, a job queued, offered, running or done, a full write buffer, a disable or BIST drain, any patch busy or draining
+``slice[t].port_clock``  write buffer of tile ``t`` and its SRAM                a beat for tile ``t``, its full write buffer, the tile's SRAM request, BIST
+``egress_clock``         egress merge and output stage                          a result offered, granted or held, ``m_axis_tvalid``
+``counter_clock``        event counters                                         a job's counts or a sent result (registered), an ingress event, a clear
+``bist_clock``           memory BIST                                            BIST start, BIST running
+======================= ====================================================== =====================================================================
+
+Enables that come straight from a tile's outputs arrive too late for a gate at the root, whose clock is some 200 ps ahead of the registers behind it.
+The counters therefore register a tile's ``stat_valid`` and sent result on the free-running clock first, and take the counts a clock later, which the tile holds until its next commit.
+The ingress skid buffer has its own gate beside the pins, open while ``s_axis_tvalid`` is high, a beat is held or ``s_axis_tready`` is low.
+The reset synchronizers and their pipeline, the core side of the APB crossing, the counters' event flags and read register, and the gates' own hold counters stay on the free-running clock.
+In the idle run every patch is disabled, so only the ingress, its lookup and the drop counter wake, for a few clocks a beat.
 The tree is built to 500 ps from the corner pin to the flops at SS, within 50 ps.
 The integration notes give this figure as the one that the neighbours on the same root must match, since port hold is judged against our own mean arrival.
 

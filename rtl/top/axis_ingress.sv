@@ -3,8 +3,10 @@ module axis_ingress #(
   parameter int DEPTH = 3
 ) (
   input  logic         clk,
+  input  logic         unit_clk,             // decision stage, gated at the root
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // STREAM
   input  logic [255:0] s_axis_tdata,
@@ -42,7 +44,8 @@ module axis_ingress #(
   // EVENTS
   output logic         dropped,
   output logic         repeated,
-  output logic         gapped
+  output logic         gapped,
+  output logic         active
 );
 
   logic [255:0] head_word;
@@ -69,6 +72,23 @@ module axis_ingress #(
   logic         issue;
   logic         decided;
   logic         body_kept;
+  logic         capture_clk;
+  logic         capture_active;
+
+  // CAPTURE CLOCK
+  // The skid buffer runs only while a beat is offered or held. Its gate sits
+  // beside the pins, since TVALID opens it.
+  assign capture_active = s_axis_tvalid || head_valid || skid_valid || !s_axis_tready;
+
+  unit_clock_gate #(
+    .TAIL (0)
+  ) capture_clock (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .active    (capture_active),
+    .gated_clk (capture_clk)
+  );
 
   // SKID BUFFER
   // Both words load on flop-driven enables. A word taken while TVALID is
@@ -77,12 +97,12 @@ module axis_ingress #(
   assign head_free       = !head_valid || pop;
   assign skid_valid_next = head_free ? 1'b0 : skid_valid || arrive;
 
-  always_ff @(posedge clk or negedge port_rst_n) begin
+  always_ff @(posedge capture_clk or negedge port_rst_n) begin
     if (!port_rst_n) s_axis_tready <= 1'b0;
     else s_axis_tready <= rst_n && !skid_valid_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -92,12 +112,12 @@ module axis_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) head_word <= '0;
     else if (head_free) head_word <= skid_valid ? skid_word : s_axis_tdata;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) skid_word <= '0;
     else if (s_axis_tready && !head_free) skid_word <= s_axis_tdata;
   end
@@ -110,7 +130,7 @@ module axis_ingress #(
   // in the cycle after it while the state is being written, is stale.
   assign lookup_patch = drain_pick_valid ? drain_pick_patch : head_patch;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_drain <= 1'b0;
@@ -141,7 +161,7 @@ module axis_ingress #(
   // copied into the write buffer.
   assign pop = drop_disabled || drop_repeat || (advance && !advance_drain);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       advance       <= 1'b0;
       advance_drain <= 1'b0;
@@ -157,7 +177,7 @@ module axis_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       advance_patch <= '0;
       advance_round <= '0;
@@ -172,6 +192,11 @@ module axis_ingress #(
       advance_full  <= lookup_full || lookup_count == 2'(DEPTH - 1);
     end
   end
+
+  // ACTIVITY
+  // The decision stage and the scheduler's lookup copy run while a beat
+  // waits or a decision is in flight. Drain picks are added at the top.
+  assign active = head_valid || candidate_valid || advance || dropped || repeated || gapped;
 
   // WRITE WORD
   // One word feeds all eight write buffers. It is zero in reset, so the

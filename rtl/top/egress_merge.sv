@@ -15,7 +15,8 @@ module egress_merge (
   output logic [127:0]         m_axis_tdata,
   output logic                 m_axis_tvalid,
   output logic                 m_axis_tlast,
-  input  logic                 m_axis_tready
+  input  logic                 m_axis_tready,
+  output logic                 active
 );
 
   logic        granted;
@@ -157,5 +158,11 @@ module egress_merge (
       {m_axis_tlast, m_axis_tdata} <= skid_word[read_pointer];
     end
   end
+
+  // ACTIVITY
+  // With no result offered or held, every register holds except the output
+  // data, which takes the idle skid word once. The gate keeps a clock for that.
+  assign active = res_tvalid != '0 || res_tready != '0 || granted || next_valid || skid_count != 2'd0
+               || m_axis_tvalid;
 
 endmodule

@@ -1,6 +1,7 @@
 // Wrapping 32-bit event counters for the tiles and the ingress.
 module event_counters (
   input  logic            clk,
+  input  logic            free_clk,          // free running, for the event flags and the APB reads
   input  logic            rst_n,
   input  logic            clear,
 
@@ -21,7 +22,8 @@ module event_counters (
   input  logic            read_ingress,
   input  logic [2:0]      read_tile,
   input  logic [2:0]      read_field,
-  output logic [31:0]     read_data
+  output logic [31:0]     read_data,
+  output logic            active
 );
 
   localparam int FIELDS = 5;
@@ -30,31 +32,46 @@ module event_counters (
   logic [2:0][31:0]             ingress_count;
   logic [31:0]                  tile_word;
   logic [31:0]                  ingress_word;
+  logic [7:0]                   pending;
 
   // TILE COUNTERS
-  // The job counts are registered first, so that the adders and their clock
-  // gates start from flops.
+  // The events are registered on the free-running clock first, since the
+  // tile's outputs arrive too late for the unit gate at the root. The tile
+  // holds its counts until its next commit, so they are taken a clock after
+  // their pulse, and the adders and their clock gates start from flops.
   for (genvar tile = 0; tile < 8; tile++) begin : tile_counters
+    logic                   arrived;
+    logic                   finished;
     logic                   counted;
     logic                   sent;
     logic [FIELDS-1:1][8:0] step;
     logic [FIELDS-1:0][8:0] addend;
     logic [FIELDS-1:0]      step_valid;
 
+    always_ff @(posedge free_clk) begin
+      if (!rst_n) begin
+        arrived  <= 1'b0;
+        finished <= 1'b0;
+      end else begin
+        arrived  <= stat_valid[tile];
+        finished <= result_sent[tile];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counted <= 1'b0;
         sent    <= 1'b0;
       end else begin
-        counted <= stat_valid[tile];
-        sent    <= result_sent[tile];
+        counted <= arrived;
+        sent    <= finished;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         step <= '0;
-      end else if (stat_valid[tile]) begin
+      end else if (arrived) begin
         step[1] <= stat_local[tile];
         step[2] <= stat_flood[tile];
         step[3] <= {2'b0, stat_unpaired[tile]};
@@ -62,6 +79,7 @@ module event_counters (
       end
     end
 
+    assign pending[tile] = arrived || finished || counted || sent;
     assign addend     = {step, 9'd1};
     assign step_valid = {{FIELDS-1{counted}}, sent};
 
@@ -91,9 +109,12 @@ module event_counters (
     ingress_word = read_field < 3'd3 ? ingress_count[read_field[1:0]] : 32'd0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) read_data <= '0;
     else read_data <= read_ingress ? ingress_word : tile_word;
   end
+
+  // ACTIVITY
+  assign active = clear || pending != '0 || dropped || repeated || gapped;
 
 endmodule

@@ -21,7 +21,8 @@ module mbist (
   output logic              busy,
   output logic              done,
   output logic              pass,
-  output logic [7:0]        fail
+  output logic [7:0]        fail,
+  output logic              unit_active
 );
 
   typedef enum logic [2:0] {
@@ -163,5 +164,8 @@ module mbist (
   end
 
   assign pass = done && fail == 8'd0;
+
+  // ACTIVITY
+  assign unit_active = start || state != IDLE || check || compare;
 
 endmodule

@@ -3,6 +3,7 @@ module patch_scheduler #(
   parameter int DEPTH = 3
 ) (
   input  logic             clk,
+  input  logic             lookup_clk,       // gated with the ingress decision stage
   input  logic             rst_n,
 
   // ENABLES AND DRAIN REQUESTS
@@ -49,7 +50,8 @@ module patch_scheduler #(
   output logic [7:0][2:0]  job_held,
   output logic [7:0][1:0]  job_slot,
   input  logic [7:0]       job_done,
-  output logic [7:0]       job_active
+  output logic [7:0]       job_active,
+  output logic             active
 );
 
   localparam int PATCHES = 128;
@@ -128,7 +130,9 @@ module patch_scheduler #(
   end
 
   // LOOKUP
-  // The read is registered. A job that ends in the read cycle is applied to
+  // The copy runs on the ingress decision clock, so it can be stale while
+  // no beat waits. A beat opens that clock a cycle before its decision,
+  // which reads the copy afresh. The read is registered. A job that ends in the read cycle is applied to
   // the copy, so a waiting beat is decided in the next cycle. Enable writes
   // and drain requests mark the copy stale instead.
   logic [6:0] read_patch;
@@ -141,7 +145,7 @@ module patch_scheduler #(
   assign read_done    = finished[read_tile] && inflight_entry[read_tile] == read_patch[6:3];
   assign read_emptied = read_done && inflight_drain[read_tile] && drain[read_patch] == 2'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     if (!rst_n) begin
       lookup_fresh   <= 1'b0;
       lookup_busy    <= 1'b0;
@@ -301,5 +305,11 @@ module patch_scheduler #(
 
     assign job_active[tile] = push[tile] || job_valid[tile] || inflight[tile] || queue_count != 5'd0;
   end
+
+  // ACTIVITY
+  // The state changes only on these events. The idle flags follow two
+  // clocks later, so the gate keeps two clocks after the last of them.
+  assign active = advance || job_done != '0 || buffer_full != '0 || job_active != '0
+               || disable_valid || bist_drain || drain_pick_valid || !all_idle;
 
 endmodule

@@ -94,6 +94,20 @@ module pdec_top (
   logic [7:0]           bist_fail;
   logic                 all_idle;
 
+  // UNIT CLOCKS
+  logic                    ingress_clk;
+  logic                    scheduler_clk;
+  logic                    egress_clk;
+  logic                    counter_clk;
+  logic                    bist_clk;
+  logic [TILES-1:0]        port_clk;
+  logic                    ingress_active;
+  logic                    scheduler_active;
+  logic                    egress_active;
+  logic                    counter_active;
+  logic                    bist_unit_active;
+  logic [TILES-1:0]        port_load;
+
   // SRAM PORTS
   logic [TILES-1:0]        buffer_full;
   logic [TILES-1:0]        write_done;
@@ -148,13 +162,68 @@ module pdec_top (
     .reset_out_n (apb_rst_n)
   );
 
+  // UNIT CLOCK GATES
+  // One gate for each unit of the top stands at the root of the tree beside
+  // the tile gates, so that an idle unit stops its whole branch.
+  unit_clock_gate #(
+    .TAIL (1)
+  ) ingress_clock (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .active    (ingress_active || drain_pick_valid),
+    .gated_clk (ingress_clk)
+  );
+
+  unit_clock_gate #(
+    .TAIL (2)
+  ) scheduler_clock (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .active    (scheduler_active),
+    .gated_clk (scheduler_clk)
+  );
+
+  unit_clock_gate #(
+    .TAIL (1)
+  ) egress_clock (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .active    (egress_active),
+    .gated_clk (egress_clk)
+  );
+
+  unit_clock_gate #(
+    .TAIL (1)
+  ) counter_clock (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .active    (counter_active),
+    .gated_clk (counter_clk)
+  );
+
+  unit_clock_gate #(
+    .TAIL (1)
+  ) bist_clock (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .active    (bist_unit_active),
+    .gated_clk (bist_clk)
+  );
+
   // INGRESS
   axis_ingress #(
     .DEPTH (DEPTH)
   ) ingress (
     .clk              (clk),
+    .unit_clk         (ingress_clk),
     .rst_n            (core_rst_n),
     .port_rst_n       (core_port_rst_n),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),
@@ -182,14 +251,16 @@ module pdec_top (
     .write_word       (write_word),
     .dropped          (dropped),
     .repeated         (repeated),
-    .gapped           (gapped)
+    .gapped           (gapped),
+    .active           (ingress_active)
   );
 
   // SCHEDULER
   patch_scheduler #(
     .DEPTH (DEPTH)
   ) scheduler (
-    .clk              (clk),
+    .clk              (scheduler_clk),
+    .lookup_clk       (ingress_clk),
     .rst_n            (core_rst_n),
     .patch_enable     (patch_enable),
     .enable_write     (enable_write),
@@ -224,20 +295,34 @@ module pdec_top (
     .job_held         (job_held),
     .job_slot         (job_slot),
     .job_done         (job_done),
-    .job_active       (job_active)
+    .job_active       (job_active),
+    .active           (scheduler_active)
   );
 
   // TILE SLICES
   for (genvar t = 0; t < TILES; t++) begin : slice
+    assign port_load[t] = advance && advance_patch[2:0] == 3'(t);
+
+    // The SRAM is clocked behind this gate too
+    unit_clock_gate #(
+      .TAIL (1)
+    ) port_clock (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .active    (port_load[t] || buffer_full[t] || mem_req[t] || bist_active),
+      .gated_clk (port_clk[t])
+    );
+
     sram_port port (
-      .clk             (clk),
+      .clk             (port_clk[t]),
       .rst_n           (core_rst_n),
       .tile_request    (mem_req[t]),
       .tile_write      (mem_we[t]),
       .tile_address    (mem_addr[t]),
       .tile_write_data (mem_wdata[t]),
       .read_data       (read_data[t]),
-      .load            (advance && advance_patch[2:0] == 3'(t)),
+      .load            (port_load[t]),
       .load_address    ({advance_patch[6:3], advance_slot}),
       .load_drain      (advance_drain),
       .load_word       (write_word),
@@ -296,7 +381,7 @@ module pdec_top (
 
   // EGRESS
   egress_merge egress (
-    .clk           (clk),
+    .clk           (egress_clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (core_port_rst_n),
     .res_tvalid    (res_tvalid),
@@ -307,12 +392,14 @@ module pdec_top (
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (m_axis_tready)
+    .m_axis_tready (m_axis_tready),
+    .active        (egress_active)
   );
 
   // COUNTERS
   event_counters counters (
-    .clk           (clk),
+    .clk           (counter_clk),
+    .free_clk      (clk),
     .rst_n         (core_rst_n),
     .clear         (counter_clear),
     .stat_valid    (stat_valid),
@@ -327,7 +414,8 @@ module pdec_top (
     .read_ingress  (counter_ingress),
     .read_tile     (counter_tile),
     .read_field    (counter_field),
-    .read_data     (counter_data)
+    .read_data     (counter_data),
+    .active        (counter_active)
   );
 
   // REGISTERS
@@ -363,7 +451,7 @@ module pdec_top (
 
   // BIST
   mbist bist (
-    .clk          (clk),
+    .clk          (bist_clk),
     .rst_n        (core_rst_n),
     .start        (bist_start),
     .idle         (all_idle),
@@ -378,7 +466,8 @@ module pdec_top (
     .busy         (bist_busy),
     .done         (bist_done),
     .pass         (bist_pass),
-    .fail         (bist_fail)
+    .fail         (bist_fail),
+    .unit_active  (bist_unit_active)
   );
 
 endmodule
