@@ -51,9 +51,10 @@ proc iterm_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# TILE CLOCK GATES
-# The gates that feed the tiles' clock pins stand together at the centre of
-# the spine, so that the branches from there to the tiles are alike.
+# ROOT CLOCK GATES
+# The gates that feed the tiles' clock pins and the gates of the top's own
+# units stand together at the centre of the spine, so that the branches from
+# there to the tiles are alike and an idle unit stops its whole branch.
 set tile_master [[ord::get_db] findMaster pdec_tile]
 set tile_gates {}
 foreach inst [$block getInsts] {
@@ -66,11 +67,21 @@ foreach inst [$block getInsts] {
   }
   lappend tile_gates [$driver getInst]
 }
+set unit_gates {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(slice\[\d+\]\.)?\w+_clock\.gate\.icg$} $name]} {
+    lappend unit_gates $inst
+  }
+}
+if {[llength $unit_gates] == 0} {
+  error "no unit clock gate found"
+}
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set index 0
-foreach gate $tile_gates {
+foreach gate [concat $tile_gates $unit_gates] {
   set offset [expr {round((($index % 4) - 1.5) * 1.0 * $dbu)}]
   set row [expr {round(($index / 4 - 0.5) * 0.54 * $dbu)}]
   $gate setLocation [expr {$centre_x + $offset}] [expr {$centre_y + $row}]
@@ -78,10 +89,10 @@ foreach gate $tile_gates {
   incr index
 }
 detailed_placement
-foreach gate $tile_gates {
+foreach gate [concat $tile_gates $unit_gates] {
   $gate setPlacementStatus FIRM
 }
-puts "top cts: [llength $tile_gates] tile clock gates at the spine centre"
+puts "top cts: [llength $tile_gates] tile clock gates and [llength $unit_gates] unit clock gates at the spine centre"
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on the macro tree with the tiles and
@@ -137,6 +148,19 @@ foreach entry $sram_clocks {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Each SRAM clock pin gets a buffer of its own, since its load on a leaf net
+# of the strip's flops pushed their clock slew over the limit.
+set sram_index 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"]] {
+  if {![string match */clk [get_full_name $pin]]} {
+    continue
+  }
+  insert_buffer -load_pins $pin -buffer_cell $sram_clock_buffer -buffer_name sram_clock_$sram_index \
+    -net_name sram_clock_$sram_index
+  incr sram_index
+}
+puts "top cts: $sram_index SRAM clock pins buffered"
+
 # PORT BUDGETS
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -151,6 +175,21 @@ foreach port $unbuffered {
   set_dont_touch $buffer
 }
 puts "top cts: [llength $unbuffered] inputs buffered"
+
+# TEST MODE
+# Case analysis holds test_mode, so repair sizes its tree for no slew. Each
+# tile's pin, which loads the tile's own tree inside, gets a buffer beside it.
+set test_mode_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pdec_tile"]] {
+  if {![string match */test_mode [get_full_name $pin]]} {
+    continue
+  }
+  set buffer [insert_buffer -load_pins $pin -buffer_cell $test_mode_buffer \
+    -buffer_name test_mode_tile_$test_mode_buffers -net_name test_mode_tile_$test_mode_buffers]
+  set_dont_touch $buffer
+  incr test_mode_buffers
+}
+puts "top cts: $test_mode_buffers tile test_mode pins buffered"
 
 # ROOT DELAY
 # The tree is held to the insertion that the neighbours on the same root
