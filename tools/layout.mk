@@ -21,6 +21,8 @@ TILE_FINAL_DEF := $(TILE_LAYOUT)/final.def
 TILE_FINAL_NETLIST := $(TILE_LAYOUT)/final.v
 TILE_GDS := $(TILE_LAYOUT)/final.gds
 TOP_PLACED_DEF := $(TOP_LAYOUT)/top_place.def
+TOP_FINAL_DEF := $(TOP_LAYOUT)/final.def
+TOP_GDS := $(TOP_LAYOUT)/final.gds
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 # run_stage: folder, script, log name, environment
@@ -114,13 +116,15 @@ doc/pdec_tile.png: $(TILE_PLACED_DEF) flow/picture.tcl
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(TILE_LAYOUT)/picture.log 2>&1 || (tail -20 $(TILE_LAYOUT)/picture.log; exit 1)
 
 # TOP
-.PHONY: floorplan-top pdn-top scan-top place-top cts-top route-top ir-top picture-top
+.PHONY: floorplan-top pdn-top scan-top place-top cts-top route-top final-top gds-top ir-top picture-top
 floorplan-top: $(TOP_LAYOUT)/top_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/top_pdn.odb
 scan-top: $(TOP_LAYOUT)/top_scan.odb
 place-top: $(TOP_LAYOUT)/top_place.odb
 cts-top: $(TOP_LAYOUT)/top_cts.odb
 route-top: $(TOP_LAYOUT)/top_route.odb
+final-top: $(TOP_LAYOUT)/final.odb
+gds-top: $(TOP_GDS)
 ir-top: $(TOP_LAYOUT)/top_ir.log
 picture-top: doc/pdec_top.png
 
@@ -157,6 +161,23 @@ $(TOP_LAYOUT)/top_route.odb: $(TOP_LAYOUT)/top_cts.odb $(TOP_SDC) flow/top_route
 	grep -h "DRT-0199" $(@D)/top_route.log | tail -1
 	grep -h "DRT-0199" $(@D)/top_route.log | tail -1 | grep -q " = 0\.$$" \
 	    || (echo "top route: the router left violations"; rm -f $@; exit 1)
+
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/top_route.odb $(TOP_SDC) flow/top_final.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_final.tcl,top_final,SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS))
+	grep -h "^top final" $(@D)/top_final.log
+
+$(TOP_FINAL_DEF): $(TOP_LAYOUT)/final.odb
+
+# The tile comes whole from its own GDS. The platform has no layout of the
+# SRAM, which stays an empty cell and is judged by its LEF.
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+$(TOP_GDS): $(TOP_LAYOUT)/final.odb $(TILE_GDS) $(TILE_LEF) flow/stream.py
+	$(KLAYOUT) -rd design=pdec_top -rd def_file=$(TOP_FINAL_DEF) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)" -rd cell_gds="$(CELL_GDS)" -rd block_gds="$(TILE_GDS)" \
+	    -rd allow_empty=fakeram7_64x256 -rd out_file=$@ -r flow/stream.py \
+	    > $(TOP_LAYOUT)/stream.log 2>&1 || (tail -20 $(TOP_LAYOUT)/stream.log; rm -f $@; exit 1)
+	tail -1 $(TOP_LAYOUT)/stream.log
 
 # The router cannot give the tiles and SRAMs their power for the drop
 # analysis, so OpenROAD runs this step on the placed DEF.
