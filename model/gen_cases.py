@@ -5,8 +5,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lattice
-from lattice import QUBITS, STABILIZERS, qubit_index, stabilizer_index
-from pdec_model import DEPTH, ENTRIES, PATCHES, TILES, Predecoder, make_word, tile_of
+from lattice import BOUNDARY, DIRECTIONS, NEIGHBOUR, NODE, OPPOSITE, QUBIT, QUBITS, STABILIZERS, qubit_index, stabilizer_index
+from pdec_model import DEPTH, ENTRIES, PATCHES, TILES, Predecoder, entry_of, flood_layer, make_word, tile_of
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 ALL_PATCHES = (1 << PATCHES) - 1
@@ -369,6 +369,156 @@ def pack_tile(timelines, choice):
             raise RuntimeError("%d rounds are not enough for the local case" % LOCAL_ROUNDS_LIMIT)
 
 
+# PEEL STAGES
+# Erased paths in the newest layer with one defect at the leaf and one at a chosen cell. The leaf's
+# parity runs up the path and cancels at the cell, which it reaches through the child in one
+# direction at a chosen level. A cell that became done one level early, together with its last
+# child, would pass its own defect on and mark its parent edge. Levels 2, 3 and 4 are the second,
+# third and first stage of a peel clock, and level 1 the first level of the first clock.
+
+TREE_LEVELS = (1, 2, 3, 4)
+ENDS = (lattice.edge_ends("X"), lattice.edge_ends("Z"))
+
+
+def path_qubits(cells):
+    """Erased qubits of a path of cells, where None as the last cell is a step across the boundary."""
+    found = []
+    for cell, following in zip(cells, cells[1:]):
+        if following is None:
+            found.append(QUBIT[cell][lattice.BOUNDARY_DIRECTIONS[cell][0]])
+        else:
+            found.append(next(QUBIT[cell][d] for d in DIRECTIONS if NEIGHBOUR[cell][d] == following))
+    return found
+
+
+def footprint(erased):
+    """Cells of both graphs that an erased qubit touches. Windows with disjoint footprints form separate trees."""
+    cells = set()
+    for q in erased:
+        cells |= ENDS[0][q] | ENDS[1][q]
+    cells.discard(BOUNDARY)
+    return cells
+
+
+def chains(cell, d, level):
+    """Paths of level cells, leaf first, that end at the neighbour of cell in direction d and avoid cell."""
+    def grow(path):
+        if len(path) == level:
+            yield path[::-1]
+            return
+        for neighbour in SPACE[path[-1]].values():
+            if neighbour != cell and neighbour not in path:
+                yield from grow(path + [neighbour])
+    yield from grow([NEIGHBOUR[cell][d]])
+
+
+def tails(cell, avoid):
+    """Paths from cell to a root that avoid the chain: up to three cells, or shortest ones to the boundary."""
+    def grow(path):
+        end = path[-1] if path else cell
+        if lattice.BOUNDARY_DIRECTIONS[end]:
+            yield path + [None]
+        if len(path) < 3:
+            for neighbour in SPACE[end].values():
+                if neighbour != cell and neighbour not in avoid and neighbour not in path:
+                    yield path + [neighbour]
+                    yield from grow(path + [neighbour])
+    yield from grow([])
+
+    # breadth first to the boundary
+    frontier = [[cell]]
+    seen = {cell} | avoid
+    while frontier:
+        reached = [path[1:] + [None] for path in frontier if lattice.BOUNDARY_DIRECTIONS[path[-1]]]
+        if reached:
+            yield from reached
+            return
+        following = []
+        for path in frontier:
+            for neighbour in SPACE[path[-1]].values():
+                if neighbour not in seen:
+                    seen.add(neighbour)
+                    following.append(path + [neighbour])
+        frontier = following
+
+
+def tree_path(cell, d, level):
+    """The path with the smallest footprint whose root lies beyond cell: the boundary, or the lowest label."""
+    options = []
+    for chain in chains(cell, d, level):
+        for tail in tails(cell, set(chain)):
+            if not tail:
+                continue
+            cells = chain + [cell] + tail
+            if tail[-1] is not None and cells.index(min(cells, key=lambda s: NODE[s])) <= level:
+                continue
+            options.append((len(footprint(path_qubits(cells))), len(cells), cells))
+    return min(options, key=lambda option: option[:2])[2] if options else None
+
+
+def tree_windows():
+    """Every cell, child direction and level that the lattice allows, as {(cell, d, level): path}."""
+    windows = {}
+    for cell in range(STABILIZERS):
+        for d in SPACE[cell]:
+            for level in TREE_LEVELS:
+                path = tree_path(cell, d, level)
+                if path:
+                    windows[(cell, d, level)] = path
+    return windows
+
+
+def peel_levels(parents):
+    """Level at which each cell of a forest becomes done, and each cell's children."""
+    children = [[] for _ in range(STABILIZERS)]
+    for s in range(STABILIZERS):
+        if parents[s] and NEIGHBOUR[s][parents[s]] != BOUNDARY:
+            children[NEIGHBOUR[s][parents[s]]].append(s)
+    levels = [0] * STABILIZERS
+
+    def level_of(s):
+        if not levels[s]:
+            levels[s] = 1 + max((level_of(child) for child in children[s]), default=0)
+        return levels[s]
+
+    for s in range(STABILIZERS):
+        level_of(s)
+    return levels, children
+
+
+def tree_layers():
+    """Pack the windows into layers as (events, erasures), largest first, and check each tree with the flood."""
+    windows = tree_windows()
+    order = sorted(windows, key=lambda key: (-len(footprint(path_qubits(windows[key]))), key))
+    layers = []
+    for key in order:
+        cells = footprint(path_qubits(windows[key]))
+        for layer in layers:
+            if not layer["used"] & cells:
+                break
+        else:
+            layer = {"used": set(), "keys": []}
+            layers.append(layer)
+        layer["used"] |= cells
+        layer["keys"].append(key)
+
+    packed = []
+    for layer in layers:
+        events = erasures = 0
+        for key in layer["keys"]:
+            path = windows[key]
+            events |= 1 << path[0] | 1 << key[0]
+            erasures |= sum(1 << q for q in path_qubits(path))
+        _, parents, timeout, _ = flood_layer(erasures)
+        levels, children = peel_levels(parents)
+        for cell, d, level in layer["keys"]:
+            child = NEIGHBOUR[cell][d]
+            if timeout or parents[child] != OPPOSITE[d] or levels[child] != level or children[cell] != [child]:
+                raise RuntimeError("tree for cell %d, direction %d, level %d is not as built" % (cell, d, level))
+        packed.append((events, erasures))
+    return packed
+
+
 def local_rounds():
     generator = random.Random(606)
     timelines = {}
@@ -379,18 +529,28 @@ def local_rounds():
         timelines.update(zip(patches, tile_timelines))
     count = 1 + max(index for timeline in timelines.values() for index, cells in enumerate(timeline.cells) if cells)
 
+    # the erased trees follow the patterns, the same in every tile, one layer a patch and round
+    trees = tree_layers()
+    tree_rounds = -(-len(trees) // ENTRIES)
+
     # round numbers, with patches 0 to 15 across the wrap from 255 to 0
     numbers = {}
     for patch, timeline in timelines.items():
         number = 250 + patch % 5 if patch < 16 else generator.randrange(256)
         numbers[patch] = []
-        for index in range(count):
+        for index in range(count + tree_rounds):
             number += 2 if index in timeline.gaps else 1
             numbers[patch].append(number % 256)
     rounds = []
-    for index in range(count):
-        beats = [make_word(sum(1 << s for s in timelines[patch].cells[index]), 0, patch, numbers[patch][index])
-                 for patch in range(PATCHES)]
+    for index in range(count + tree_rounds):
+        beats = []
+        for patch in range(PATCHES):
+            if index < count:
+                events, erasures = sum(1 << s for s in timelines[patch].cells[index]), 0
+            else:
+                layer = ENTRIES * (index - count) + entry_of(patch)
+                events, erasures = trees[layer] if layer < len(trees) else (0, 0)
+            beats.append(make_word(events, erasures, patch, numbers[patch][index]))
         rounds.append(shuffled(generator, beats))
     return rounds
 

@@ -6,8 +6,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lattice
-from lattice import (BOUNDARY, DIRECTION_NAMES, NEIGHBOUR, NODE, NW, NE, SW, SE, SPACE_NEIGHBOURS, STABILIZERS,
-                     qubit_index, stabilizer_index)
+from lattice import (BOUNDARY, DIRECTION_NAMES, NEIGHBOUR, NODE, NW, NE, OPPOSITE, SW, SE, SPACE_NEIGHBOURS,
+                     STABILIZERS, qubit_index, stabilizer_index)
 from pdec_model import (COUNTER_NAMES, DEPTH, TILES, Predecoder, bits_of, decode_window, flood_layer, make_word,
                         peel_layer, slot_address, word_erasures, word_events, word_patch, word_round)
 
@@ -558,6 +558,63 @@ def required_ways(layer, s):
     return ways
 
 
+def child_stages(jobs):
+    """Where a newest-layer cell with a parent meets its last child, {(tile, cell, direction, stage)}.
+    The child in that direction must be the only one to finish last, and both it and the cell must hold
+    parity 1 at the start of that level. The stage is 'first' at level 1, else the level's place in a
+    peel clock of three levels."""
+    seen = set()
+    newest = DEPTH - 1
+    for job in jobs:
+        parents = job.result.parents[newest]
+        if not any(parents):
+            continue
+        children = [[] for _ in range(STABILIZERS)]
+        for s in range(STABILIZERS):
+            d = parents[s]
+            if d and NEIGHBOUR[s][d] != BOUNDARY:
+                children[NEIGHBOUR[s][d]].append((OPPOSITE[d], s))
+
+        # done level of every cell, leaves first
+        levels = [0] * STABILIZERS
+        while not all(levels):
+            for s in range(STABILIZERS):
+                if not levels[s] and all(levels[child] for _, child in children[s]):
+                    levels[s] = 1 + max((levels[child] for _, child in children[s]), default=0)
+
+        # parity at the start of each level
+        parity = bits_of(job.result.events[newest], STABILIZERS)
+        start = [None]
+        for level in range(1, max(levels) + 1):
+            start.append(list(parity))
+            for s in range(STABILIZERS):
+                if levels[s] == level and parents[s] and start[level][s]:
+                    parity[s] = 0
+                    if NEIGHBOUR[s][parents[s]] != BOUNDARY:
+                        parity[NEIGHBOUR[s][parents[s]]] ^= 1
+
+        for s in range(STABILIZERS):
+            if not parents[s] or not children[s]:
+                continue
+            last = max(levels[child] for _, child in children[s])
+            latest = [(d, child) for d, child in children[s] if levels[child] == last]
+            if len(latest) == 1 and start[last][s] and start[last][latest[0][1]]:
+                stage = "first" if last == 1 else "stage %d" % ((last - 1) % 3 + 1)
+                seen.add((job.patch % TILES, s, DIRECTION_NAMES[latest[0][0]], stage))
+    return seen
+
+
+def required_stages(s):
+    """The child directions and stages that every newest-layer cell must meet. A child whose only other
+    edge is a boundary edge can have no child of its own, so it finishes at level 1 only."""
+    required = set()
+    for d, child in SPACE_NEIGHBOURS[s]:
+        required.add((DIRECTION_NAMES[d], "first"))
+        if len(SPACE_NEIGHBOURS[child]) > 1:
+            required |= {(DIRECTION_NAMES[d], "stage %d" % stage) for stage in (1, 2, 3)}
+    return required
+
+
 class LocalCaseTest(unittest.TestCase):
     def test_every_way_everywhere(self):
         """The local case meets every plaquette of every tile in each layer in each way."""
@@ -568,6 +625,17 @@ class LocalCaseTest(unittest.TestCase):
                    for tile in range(TILES) for layer in range(DEPTH) for s in range(STABILIZERS)
                    if not required_ways(layer, s) <= seen.get((tile, layer, s), set())]
         self.assertEqual(missing[:5], [], "%d of %d cell positions miss a way" % (len(missing), TILES * DEPTH * STABILIZERS))
+
+    def test_every_child_stage_everywhere(self):
+        """The local case's erased trees give every newest-layer cell of every tile a last child in each
+        direction that finishes in each stage of a peel clock, with parity 1 at both ends."""
+        import gen_cases
+        block = gen_cases.simulate(gen_cases.ALL_PATCHES, gen_cases.local_rounds(), flush=True)
+        seen = child_stages(block.jobs)
+        missing = [(tile, s, sorted(required_stages(s) - {(d, stage) for t, cell, d, stage in seen if (t, cell) == (tile, s)}))
+                   for tile in range(TILES) for s in range(STABILIZERS)]
+        missing = [entry for entry in missing if entry[2]]
+        self.assertEqual(missing[:5], [], "%d of %d cells miss a child stage" % (len(missing), TILES * STABILIZERS))
 
     def test_no_space_pair_in_layer_1(self):
         """Random rounds, some with erasures, never give a space pair in layer 1."""
@@ -612,7 +680,7 @@ class CaseFileTest(unittest.TestCase):
         self.assertEqual(idle_counts[40], 384)
         sizes = {name: read_hex(os.path.join(CASES, name), "config.hex", 32)[1:3] for name in names}
         self.assertEqual(sizes, {"idle": [384, 0], "half": [640, 448], "full": [640, 896],
-                                 "errors": [324, 247], "review": [30, 42], "local": [1408, 1664]})
+                                 "errors": [324, 247], "review": [30, 42], "local": [2816, 3072]})
 
     def test_review_timeouts(self):
         """Patch 45 sends rounds 100 to 104 and drains 105 and 106. Only the job of round 101, whose

@@ -34,5 +34,61 @@ Top draw
    survivor 93 (control): rtl/top/patch_scheduler.sv:298: constant inverted in 'inflight[tile] <= 1'b0;'
 
 Survivors 13 and 93 only keep a tile's clock gate open longer (``reset_tail`` and ``inflight`` feed nothing but the gate's enable), so they change power and no port.
-Survivors 2 and 30 are local-rule faults of the kind that ``+test=local`` was built for, but they have not yet been applied to a copy and run, so they stay open.
-Survivor 25 makes a newest-layer cell ready one peel stage early when its north-west child finishes in that stage. It needs a case of erased trees whose children finish in each of the three stages of a clock at every cell, which is not written yet, so it stays open.
+Survivors 2, 25 and 30 were applied by hand to a scratch copy of the RTL, each in the one cell instance that the report names, and the eleven runs were built and run under Verilator with the sign-off bench's options.
+Survivors 2 and 30 fail ``+test=local`` as it stood, since the draw of the top was taken before the case existed.
+Survivor 2 leaves the layer 1 end of a time pair at stabilizer 10 in place, and survivor 30 counts stabilizer 59 of the newest layer as crowded whenever its north-west, north-east or south-west neighbour holds a defect.
+
+.. code-block:: text
+
+   survivor 2:  BENCH FAIL case local, result 8 of patch 53: unpaired defects is ...0805400, the model says ...0805000
+   survivor 30: BENCH FAIL case local, result 3 of patch 55: X-correction mask is ...0000000, the model says ...0400000
+
+Survivor 25 passed every run.
+It needs a newest-layer cell whose last child is its north-west neighbour and finishes in the third level of a peel clock, with parity 1 at both ends.
+The dense traffic of ``half`` and ``full`` meets 6,266 of the 12,576 such combinations of tile, cell, child direction and stage, but not this one, and the local case had no erasures.
+We therefore added erased trees to ``local``, in 11 rounds after the local-rule patterns, so that the patterns see them as empty rounds.
+
+Each tree is an erased path in the newest layer with a defect at its leaf and one at a chosen cell.
+The leaf's parity reaches the cell through its child in one direction at a chosen level and cancels there, and the path goes on beyond the cell to a root (the boundary, or the lowest label on the path).
+If the cell becomes done together with its last child, it passes its own defect on and marks its parent edge, where the specification marks nothing beyond the cell.
+There is one tree for every cell, child direction and level 1 to 4, 1,572 in all.
+Four cells next to the corners, (1, 9), (2, 1), (9, 10) and (10, 2), have one child whose only other edge is a boundary edge, and that child can finish at level 1 only.
+Levels 2, 3 and 4 are the second, third and first stage of a peel clock.
+Trees that touch no common cell in either graph (an erasure cuts both) share a layer.
+That packs them into 174 layers, one for each patch and round of a tile, and every tile gets the same layers.
+For survivor 25 (stabilizer 52, north-west child) the level 3 tree runs from plaquette (6, 2) through (5, 1) and (4, 2) to (5, 3) and on to the root (3, 3).
+
+The model's test now also checks that every newest-layer cell of every tile meets a last child in each direction that finishes in each stage, with parity 1 at both ends.
+With the trees left out it reports that all 960 cells miss a stage, and with only the level 3 tree of stabilizer 52 left out it reports the eight cells at stabilizer 52.
+The first eleven rounds of ``local`` and the other cases are unchanged.
+
+.. code-block:: text
+
+   survivor 25: BENCH FAIL case local, result 13 of patch 60: Z-correction mask is ...0e0900001e300, the model says ...060800001e300
+
+The first failure is the level 4 tree, in which the cell also acts too early.
+A copy of the case with only the level 3 trees also fails at patch 108 (tile 4), and passes on the unchanged RTL.
+
+=========== ======================== ========================
+survivor    ``+test=local`` before   ``+test=local`` after
+=========== ======================== ========================
+2           fails, patch 53          fails, patch 53
+25          passes                   fails, patch 60
+30          fails, patch 55          fails, patch 55
+=========== ======================== ========================
+
+The other ten runs pass on all three mutants.
+
+======================= ========== ==========
+``local``               before     after
+======================= ========== ==========
+rounds                  11         22
+beats                   1,408      2,816
+results                 1,664      3,072
+``+test=local``         0.48 s     0.99 s
+all eleven runs         2.67 s     3.17 s
+======================= ========== ==========
+
+The sign-off bench on a copy with the new case passes all eleven runs in 3.07 s of simulation.
+The mutant check itself was not run again, so the survivors are answered only by these hand-applied copies.
+The trees only cover a cell with a single last child, and a cell whose two children finish in the same level is not among them.
