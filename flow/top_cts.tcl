@@ -176,21 +176,6 @@ foreach port $unbuffered {
 }
 puts "top cts: [llength $unbuffered] inputs buffered"
 
-# TEST MODE
-# Case analysis holds test_mode, so repair sizes its tree for no slew. Each
-# tile's pin, which loads the tile's own tree inside, gets a buffer beside it.
-set test_mode_buffers 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pdec_tile"]] {
-  if {![string match */test_mode [get_full_name $pin]]} {
-    continue
-  }
-  set buffer [insert_buffer -load_pins $pin -buffer_cell $test_mode_buffer \
-    -buffer_name test_mode_tile_$test_mode_buffers -net_name test_mode_tile_$test_mode_buffers]
-  set_dont_touch $buffer
-  incr test_mode_buffers
-}
-puts "top cts: $test_mode_buffers tile test_mode pins buffered"
-
 # ROOT DELAY
 # The tree is held to the insertion that the neighbours on the same root
 # match, so buffers go in at the clock pin until the top flops' mean reaches
