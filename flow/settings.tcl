@@ -118,6 +118,7 @@ set top_clock_target 500               ;# ps from the clk pin to the top's flops
 set top_clock_tolerance 50
 set top_delay_buffer BUFx4_ASAP7_75t_SL
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set test_mode_buffer BUFx6f_ASAP7_75t_R
 set top_hold_margin 10                 ;# ps over the SDC's hold uncertainty
 set top_setup_margin 0
 

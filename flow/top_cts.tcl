@@ -176,6 +176,47 @@ foreach port $unbuffered {
 }
 puts "top cts: [llength $unbuffered] inputs buffered"
 
+# TEST MODE
+# Case analysis holds test_mode, so repair gives its tree no slew, and the
+# north tiles' pins saw up to 364 ps against 320. A chain of buffers runs up
+# the spine from the pin instead, one at each row of tiles, which drives the
+# row's two tile pins across the spine.
+set test_port [$block findBTerm test_mode]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
+    continue
+  }
+  set iterm [$inst findITerm test_mode]
+  lassign [iterm_centre $iterm] x y
+  dict lappend rows [expr {round($y / (10.0 * $dbu))}] $iterm
+}
+set previous [$test_port getNet]
+set index 0
+foreach row [lsort -integer [dict keys $rows]] {
+  set pins [dict get $rows $row]
+  set sum_y 0
+  foreach iterm $pins {
+    incr sum_y [lindex [iterm_centre $iterm] 1]
+  }
+  set name test_mode_row_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $test_mode_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $buffer setLocation $centre_x [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set_dont_touch [get_cells $name]
+  set previous $net
+  incr index
+}
+global_connect
+puts "top cts: test_mode chained through $index buffers up the spine"
+
 # ROOT DELAY
 # The tree is held to the insertion that the neighbours on the same root
 # match, so buffers go in at the clock pin until the top flops' mean reaches

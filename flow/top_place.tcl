@@ -12,13 +12,6 @@ set_routing_layers -signal [join $top_layers -]
 global_placement -timing_driven -density $top_density
 estimate_parasitics -placement
 repair_design
-
-# Case analysis holds test_mode in both modes, so the repair above passes it
-# by. It is freed for a second repair, which gives it a buffer tree. The
-# margin covers the routed wire, which the estimate here falls short of.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 30
-set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -19,12 +19,6 @@ global_route -congestion_report_file $out/top_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack "global route before repair" top
 
-# test_mode is freed of its case analysis once more, so that its tree is
-# repaired on the global routes.
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-
 # REPAIR
 # The tree stays as built, as in the clock tree stage.
 set block [ord::get_db_block]
