@@ -201,7 +201,7 @@ foreach row [lsort -integer [dict keys $rows]] {
   }
   set name test_mode_row_$index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $test_mode_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $buffer setLocation $centre_x [expr {$sum_y / [llength $pins]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
