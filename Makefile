@@ -51,6 +51,11 @@ reset-check: reset-check-rtl reset-check-netlist
 tile-sources: $(BUILD_DIR)/layout/pdec_tile/final.def
 	python3 scripts/tile_sources.py --def $< --pitch 5.4 --out signoff/pdec_tile.sources.toml
 
+# The top's bumps stand on its M8 and M9 mesh, half a pitch in from the die corner.
+.PHONY: top-sources
+top-sources: $(BUILD_DIR)/layout/pdec_top/final.def
+	python3 scripts/top_sources.py --def $< --pitch 40 --origin 20 --pad 20 --out signoff/pdec_top.sources.toml
+
 .PHONY: early early-tile early-top signoff-tile signoff-top
 early: early-tile early-top
 
@@ -66,6 +71,13 @@ signoff-tile:
 
 signoff-top:
 	signoff run signoff/pdec_top.toml
+
+# Every level from its RTL to GDS and its views, the sign-off of each level, then the project's own checks,
+# which read the parasitics that sign-off writes. With -k every step runs, and any failure fails the whole.
+SIGNOFF_STEPS := signoff-tile signoff-top scan-shift flat-timing clock-tree reset-check own-checks
+.PHONY: signoff
+signoff: gds-tile views-tile tile-sources gds-top top-sources
+	$(MAKE) -k $(SIGNOFF_STEPS)
 
 # TESTS
 # The test command of CI.

@@ -1,4 +1,4 @@
-include = "signoff/pdec_top.limits.toml"
+include = ["signoff/pdec_top.limits.toml", "signoff/pdec_top.sources.toml"]
 design = "designs/pdec_top.json"
 
 [files]
@@ -56,3 +56,13 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 20]
 output_pct = [0, 20]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-address bits select nothing; APB3 keeps them on the bus"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "each beat is one whole patch-round, so the stream has no packets to end; the port is kept for the AXI4-Stream interface"
