@@ -32,7 +32,14 @@ if {!$propagated} {
 # A flop that no clock reaches counts as unreached, and those on other clocks are left out.
 set times {}
 set unreached 0
+set memories {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
+  # The SRAM's Liberty marks it a memory, not a macro
+  set cell [get_lib_cells -of_objects [get_property $pin instance]]
+  if {[get_property $cell is_memory]} {
+    lappend memories [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    continue
+  }
   if {[get_property [get_property $pin instance] is_macro]} {
     continue
   }
@@ -68,6 +75,11 @@ foreach entry $times {
 }
 puts "  earliest [format %.1f $first] ps at $first_pin"
 puts "  latest [format %.1f $last] ps at $last_pin"
+if {[llength $memories]} {
+  set memories [lsort -real $memories]
+  puts [format "  %d SRAM clock pins from %.1f to %.1f ps, left out of the flops' figures" [llength $memories] \
+    [lindex $memories 0] [lindex $memories end]]
+}
 puts "  [llength $times] flops, $tile_flops of them in tiles, $unreached without an arrival"
 
 # LIMITS
