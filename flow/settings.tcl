@@ -45,6 +45,7 @@ set scan_band 5.4                      ;# height of one serpentine row
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+set scan_enable_strong_buffer BUFx6f_ASAP7_75t_R
 
 # TILE PLACEMENT
 set tile_density 0.68

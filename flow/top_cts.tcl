@@ -166,6 +166,34 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# SCAN ENABLE
+# Case analysis holds scan_en, so repair sizes its tree for no slew, and one
+# of its buffers drove 22 enables at 358 ps against 320. Every buffer of the
+# tree that drives more than a few pins takes the stronger cell.
+set strong [[ord::get_db] findMaster $scan_enable_strong_buffer]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set resized 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend nets $output
+    if {[llength [$output getITerms]] > 9 && [$inst getMaster] ne $strong} {
+      $inst swapMaster $strong
+      incr resized
+    }
+  }
+}
+puts "top cts: $resized scan_en buffers made stronger"
+
 # INPUT BUFFERS
 set unbuffered [unbuffered_inputs]
 foreach port $unbuffered {

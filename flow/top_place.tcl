@@ -12,13 +12,6 @@ set_routing_layers -signal [join $top_layers -]
 global_placement -timing_driven -density $top_density
 estimate_parasitics -placement
 repair_design
-
-# Case analysis holds scan_en in both modes, so the repair above passes its
-# tree by, and 22 clock gate enables ended at up to 354 ps of slew against
-# 320. It is freed for one more repair, with a margin for the routed wire.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 30
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 check_placement -verbose
