@@ -128,8 +128,8 @@ Second review
    * - S6
      - Only an upper bound was set on insertion delay, so a neighbour on the same root launching 150 ps earlier could break port hold unseen.
      - serious
-     - The insertion delay is built to 500 ps at SS within 50 ps, the figure agreed for the shared root, and port budgets count from the mean arrival at our registers.
-     - ``make clock-tree`` (written; not yet run on the routed top) and run 5
+     - The insertion delay is built to 500 ps at SS within 50 ps, the figure that the integration notes give for the shared root, and port budgets count from the mean arrival at our registers.
+     - ``make clock-tree`` on the final top, flat with sign-off's parasitics of both levels (run 7)
 
 Review of the architecture changes
 ----------------------------------

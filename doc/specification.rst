@@ -483,3 +483,10 @@ ports                                                  budget   made up of
 ``job_ready``, ``job_done``, ``res_*``, ``stat_*``     500 ps   the same spine wire back to top flops
 ``scan_in``, ``scan_out``                              20%      of the shift period
 ====================================================== ======== ==============================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit aa9ee6b, the change that gave the top's units their root clock gates, after which the routed top met timing and the power ratios.
+From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+A change to the RTL after the freeze is made as an ECO, so that the frozen database can still be rebuilt.

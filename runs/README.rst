@@ -15,6 +15,10 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 3     top placement                 85aff86   +71.0         0         n/a    n/a       n/a    see record    ``r03_newest_layer.rst``
 4     tile sign-off, whole          0480a65   +37.8         0         +9.9   1 track   0      3,705 placed  ``r04_tile_signoff.rst``
 5     top route, sign-off slack     1442357   +52.8         0         +9.8   none hard 0      see record    ``r05_top_route.rst``
+7     top route, unit gates         aa9ee6b   +64.3 (flow)  0         +8.9   none hard 0      see record    ``r07_unit_gates.rst``
+7     tile sign-off, whole          f159177   +37.8         0         +9.9   1 track   0      3,705 placed  ``r07_unit_gates.rst``
+7     top sign-off, whole           b294a0b   +47.4         0         +5.7   none hard 0      7,820 final   ``r07_unit_gates.rst``
+7     top sign-off, whole           32fe761   +79.6         0         +5.8   none hard 0      7,850 final   ``r07_unit_gates.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.

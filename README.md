@@ -7,9 +7,10 @@ The block is eight hardened tiles (`pdec_tile`) and a top (`pdec_top`) in ASAP7 
 
 ![placed top: eight tiles in two mirrored columns with their SRAMs in the spine](doc/pdec_top.png)
 
-The design is **not signed off** as a whole.
-The tile (`pdec_tile`) passes sign-off (`SIGNOFF PASS`, run 4): it is routed, with a GDS, from the full-size RTL at window depth 3.
-The top (`pdec_top`) is routed on the tile's views with no violation (run 5), and sign-off's timing on that routed database passes every setup and hold item, but it has no final database or GDS yet, so its whole sign-off run has not been made and its checks stand open in `signoff/pending`.
+Both levels pass sign-off in whole runs: the tile (`pdec_tile`, `SIGNOFF PASS`, 26 checks, commit `f159177`) and the top (`pdec_top`, `SIGNOFF PASS`, 29 checks, commit `32fe761`), from the full-size RTL at window depth 3, each with its final database, netlist and GDS (the top's GDS merges the tile's).
+The project's own checks pass on those layouts: scan shift at both levels, flat timing at SS and FF in both modes, the clock tree over both levels, the power ratios, SRAM enables in idle, clock gating, the SLVT share and utilization.
+The runs were made step by step on these commits (run 7); `make signoff`, which chains them from a clean checkout, has not yet been run end to end.
+The RTL is frozen at commit `aa9ee6b` (see the specification's section on the RTL freeze).
 
 ## Targets
 
@@ -17,24 +18,24 @@ Figures come from the runs named in [runs/](runs/README.rst) and the commit in e
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 4, `0480a65` | met |
-| top sign-off | SIGNOFF PASS | routed, no final database or GDS | 5, `1442357` | open |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met | tile +37.8 ps; top +52.8 ps (sign-off on the routed DEF, tile by its views) | 4, 5 | met, top not yet by a whole run |
-| hold at SS and FF, 8 ps | met | tile +9.9 ps at FF; top +9.8 ps at FF (sign-off on the routed DEF) | 4, 5 | met, top not yet by a whole run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 7, `f159177` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (whole run) | 7, `32fe761` | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met | tile +37.8 ps; top +79.6 ps (whole run, tile by its views); flat over both levels with both SPEFs +29.1 ps | 7 | met |
+| hold at SS and FF, 8 ps | met | tile +9.9 ps at FF; top +5.8 ps; flat at FF +5.6 ps | 7 | met |
 | tile cells | about 24,000 | 23,178 at D = 3 | 3, `85aff86` | met |
-| top cells | about 14,000 | 32,665 | 3, `85aff86` | over the estimate, under the 42,000 that synthesis may hold |
-| patch-round time | at most 48 cycles | 41 (`FIGURE patch_cycles`, `+test=full`) | 4 | met |
-| insertion delay, corner to any flop | under 600 ps (built to 500 +-50) | 446 to 502 ps, mean 464 ps (flow's extraction, tile flops at pin + 147 ps); sign-off's top latency 456 ps | 5 | within the limit by the flow's figures, not yet by our flat check |
-| skew across both levels | under 100 ps | 56.7 ps (flow's extraction); tile alone 23.3 ps | 5, 4 | within the limit by the flow's figures, not yet by our flat check |
+| top cells | about 14,000 | 32,440 at synthesis | 7, `aa9ee6b` | over the estimate, under the 42,000 that synthesis may hold |
+| patch-round time | at most 48 cycles | 41 (`FIGURE patch_cycles`, `+test=full`) | 7 | met |
+| insertion delay, corner to any flop | under 600 ps (built to 500 +-50) | 511.4 ps latest, mean 481.8 ps (`make clock-tree`, flat, sign-off's SS parasitics of both levels) | 7 | met |
+| skew across both levels | under 100 ps | 70.7 ps over 35,868 flops (`make clock-tree`); SRAM clock pins 402 to 545 ps, reported apart | 7 | met |
 | tile outline | 1:1.2 at 58%, pins on the spine edge, M1 to M6 | 67.58 x 81.27 um, 57.9%, 709 pins on the east edge, M2 to M6 used | 4 | met |
-| top channels and layers | at most 10 um, M1 to M7 | 8.78 um; routed on M2 to M7 | 5 | met |
-| SLVT share | at most 25% | tile 7.6% (final), top 8.9% (routed DEF) | `make vt`, `485a412` | met |
-| flops behind clock gates | at least 95%, a top gate per tile | 96.8% of 35,958 flops over both levels, 8 of 8 tiles behind their own top gate | `make gating`, `485a412` | met |
-| idle and half-load power | at most 15% and 62% of full load | 37.6% and 67.8% (7.06 and 12.76 of 18.81 mW, TT, routed tile and top) | `make power`, `485a412` | missed |
-| SRAM enables in idle | low for the whole run | 8 of 8 low for the whole idle run on the netlists | `make sram-idle`, `485a412` | met |
-| static IR drop | 3% per rail at 1.25 x full load (tile 0.8%, top 1.6%) | tile 0.30% at its workload, fed at the M7 crossings | 4 | tile met, top open |
+| top channels and layers | at most 10 um, M1 to M7 | 8.78 um; routed on M2 to M7 | 7 | met |
+| SLVT share | at most 25% | tile 7.6%, top 10.5% (final DEFs) | `make vt`, 7 | met |
+| flops behind clock gates | at least 95%, a top gate per tile | 99.3% of 36,000 flops over both levels, 8 of 8 tiles behind their own top gate | `make gating`, 7 | met |
+| idle and half-load power | at most 15% and 62% of full load | 14.4% and 59.1% (2.312 and 9.466 of 16.004 mW of standard cells, TT, final netlists of both levels) | `make power`, 7 | met |
+| SRAM enables in idle | low for the whole run | 8 of 8 low for the whole idle run on the final netlists | `make sram-idle`, 7 | met |
+| static IR drop | 3% per rail at 1.25 x full load (tile 0.8%, top 1.6%) | tile 0.30%, fed at the M7 crossings; top 0.80% (worst rail) at the 40 um bumps | 7 | met |
 | coverage | 90% of lines and branches | 99.3% and 99.2% | CI, `e01c67d` | met |
-| mutants | 26 of 30, 14 of 20 in control | passed at both levels; survivors listed in runs | CI, `e01c67d` | met, survivors open |
+| mutants | 26 of 30, 14 of 20 in control | passed at both levels in the whole runs; survivors in run 6's record | 7 | met |
 
 ## Using it
 
@@ -42,7 +43,8 @@ The project needs the machine's `signoff` command, Verilator, OpenROAD, Yosys an
 From the repository root, with `build/` pointing at a scratch folder:
 
     make synth-tile place-tile route-tile gds-tile views-tile   # tile to GDS and its views
-    make synth-top place-top                 # top on the routed tile's views
+    make synth-top final-top gds-top         # top on the routed tile's views, to GDS
+    make signoff                             # every level to GDS, each level's sign-off, then our own checks
     make eq-tile-placed                      # placed tile against the RTL
     make bench                               # the eleven runs in both simulators
     python3 model/test_model.py              # the reference model's own tests
@@ -60,18 +62,24 @@ It runs the model's tests, `signoff run --only lock,design,bench` at both levels
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model, its tests and the generator of `tests/cases/` |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | floorplan, grid, scan, placement and view scripts in OpenROAD's commands |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, final, view and GDS scripts in OpenROAD's commands |
 | `tools/` | make includes and scripts that name the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
-| `scripts/` | the floorplan check |
+| `scripts/` | the project's own checks: floorplan, scan shift, flat timing, clock tree, power ratios, SRAM enables, gating, Vt, utilization, and the IR feed points |
 
 ## Open
 
-Every item that sign-off still fails stands in `signoff/pending` with its reason, and all of them belong to the top.
-The top needs a buffer tree on `test_mode`, three strip clock nets within the 60 ps slew, its final database and GDS, and then its whole sign-off run.
-Its tree is the tree builder's own, with the SRAM clock pins up to 110 ps early, and not yet the hand-placed trunk that the plan describes.
-The idle and half-load power ratios are missed: the top's own cells draw 6.5 mW in idle against 7.5 mW at full load, and 3.76 mW of the idle figure is the top's clock tree of 1,920 buffers (hold buffers draw only 0.08 mW), so the tree and the gates it feeds need coarser gating near the root before the ratios can hold.
-The flat checks (`make scan-shift`, `make flat-timing`, `make clock-tree`) run on what exists: the scan shift passes at both levels, flat hold at FF misses by 5 ps at the unrepaired top, and the clock-tree check fails while the top has no tree.
-The RTL is not frozen yet.
+`signoff/pending` is empty: no sign-off item and no own check is open.
+What remains weak or unchecked:
+
+- `make signoff` from a clean checkout has not been run end to end; each of its steps was run on its own on the commits named above.
+- The idle ratio passes with little margin (14.4% against 15%), and the ratios rest on the kit's typical Liberty and on the SRAM left out as a macro.
+- The top's hold slack is thin: +5.8 ps at FF in sign-off and +6.6 ps flat.
+- The kit has no layout of the 64x256 SRAM. It stays an empty cell in the top's GDS, judged by its LEF, and its power (3 mW an access) and timing (typical view, derated 10%) are estimates.
+- Below the root gates the top's clock tree is the tree builder's own (about 1,900 buffers), not a hand-placed trunk; the SRAM clock pins arrive from 402 to 545 ps, against 441 to 511 ps for the flops, which sign-off's timing covers.
+- The top has 32,440 cells at synthesis against the estimate of 14,000, within the 42,000 that sign-off accepts.
+- Mutant survivors that change only power (the tile gate's `reset_tail`, the scheduler's `inflight`, the loader's capture) stay listed in run 6's record; the new unit gates were not yet checked for such survivors.
+- The counters take a tile's counts a clock after `stat_valid`, relying on the tile holding them until its next commit; the bench checks the counter values, but no assertion checks the hold.
+- `duplicates` finds the top's and the tile's final stages alike, and the local rules written twice in `st_cell` and `st_local_cell`.
