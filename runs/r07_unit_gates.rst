@@ -82,3 +82,4 @@ Unchecked
 
 - A tile output that arrives late at a root gate's enable is found only by timing, and only the counters needed a registered enable. The ingress, egress and port gates take tile and port signals straight.
 - The counters' step registers rely on the tile holding its counts after ``stat_valid``, which the bench checks through the counter values of every run, not by an assertion.
+- The top's whole run left four mutants alive, all of which only keep a clock gate open longer: 1 (the scheduler gate's hold counter stuck), 15 (the tile gate's ``reset_tail``), 20 (tile 7's port gate enable held high) and 93 (the scheduler's ``inflight``). The bench sees the ports alone, so none of them has a test yet.

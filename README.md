@@ -80,6 +80,6 @@ What remains weak or unchecked:
 - The kit has no layout of the 64x256 SRAM. It stays an empty cell in the top's GDS, judged by its LEF, and its power (3 mW an access) and timing (typical view, derated 10%) are estimates.
 - Below the root gates the top's clock tree is the tree builder's own (about 1,900 buffers), not a hand-placed trunk; the SRAM clock pins arrive from 402 to 545 ps, against 441 to 511 ps for the flops, which sign-off's timing covers.
 - The top has 32,440 cells at synthesis against the estimate of 14,000, within the 42,000 that sign-off accepts.
-- Mutant survivors that change only power (the tile gate's `reset_tail`, the scheduler's `inflight`, the loader's capture) stay listed in run 6's record; the new unit gates were not yet checked for such survivors.
+- Mutant survivors that change only power stay open, since the bench sees ports alone and no test yet measures a gate's clocks: in the top's whole run the tile gate's `reset_tail` (15), the scheduler's `inflight` (93), the scheduler gate's hold counter (1) and the enable of tile 7's port gate held high (20); the loader's capture (106) is listed in run 6's record.
 - The counters take a tile's counts a clock after `stat_valid`, relying on the tile holding them until its next commit; the bench checks the counter values, but no assertion checks the hold.
 - `duplicates` finds the top's and the tile's final stages alike, and the local rules written twice in `st_cell` and `st_local_cell`.
