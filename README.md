@@ -34,8 +34,8 @@ Figures come from the runs named in [runs/](runs/README.rst) and the commit in e
 | idle and half-load power | at most 15% and 62% of full load | 14.4% and 59.1% (2.312 and 9.466 of 16.004 mW of standard cells, TT, final netlists of both levels) | `make power`, 7 | met |
 | SRAM enables in idle | low for the whole run | 8 of 8 low for the whole idle run on the final netlists | `make sram-idle`, 7 | met |
 | static IR drop | 3% per rail at 1.25 x full load (tile 0.8%, top 1.6%) | tile 0.30%, fed at the M7 crossings; top 0.80% (worst rail) at the 40 um bumps | 7 | met |
-| coverage | 90% of lines and branches | 99.3% and 99.2% | CI, `e01c67d` | met |
-| mutants | 26 of 30, 14 of 20 in control | passed at both levels in the whole runs; survivors in run 6's record | 7 | met |
+| coverage | 90% of lines and branches | 99.3% and 99.2% at the tile's last count; passed at both levels in CI | CI, `87e4dc1` | met |
+| mutants | 26 of 30, 14 of 20 in control | passed at both levels in the whole runs and in CI; survivors listed under Open | 7, CI `87e4dc1` | met, survivors open |
 
 ## Using it
 
@@ -81,5 +81,6 @@ What remains weak or unchecked:
 - Below the root gates the top's clock tree is the tree builder's own (about 1,900 buffers), not a hand-placed trunk; the SRAM clock pins arrive from 402 to 545 ps, against 441 to 511 ps for the flops, which sign-off's timing covers.
 - The top has 32,440 cells at synthesis against the estimate of 14,000, within the 42,000 that sign-off accepts.
 - Mutant survivors that change only power stay open, since the bench sees ports alone and no test yet measures a gate's clocks: in the top's whole run the tile gate's `reset_tail` (15), the scheduler's `inflight` (93), the scheduler gate's hold counter (1) and the enable of tile 7's port gate held high (20); the loader's capture (106) is listed in run 6's record.
+- The tile's mutants in CI (commit `87e4dc1`) left survivor 92 alive: the condition of the commit unit's `stat_unpaired` update inverted. Since the counters now take the counts a clock after `stat_valid`, a count that is wrong only outside that clock is not seen; it needs a test or an assertion on the held counts.
 - The counters take a tile's counts a clock after `stat_valid`, relying on the tile holding them until its next commit; the bench checks the counter values, but no assertion checks the hold.
 - `duplicates` finds the top's and the tile's final stages alike, and the local rules written twice in `st_cell` and `st_local_cell`.
