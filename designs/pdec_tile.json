@@ -26,10 +26,12 @@
       "rtl/top/patch_scheduler.sv",
       "rtl/top/sram_port.sv",
       "rtl/top/tile_clock_gate.sv",
+      "rtl/top/unit_clock_gate.sv",
       "rtl/top/egress_merge.sv",
       "rtl/top/apb_regs.sv",
       "rtl/top/event_counters.sv",
       "rtl/top/mbist.sv",
+      "rtl/top/pdec_assertions.sv",
       "rtl/top/pdec_top.sv",
       "tb/pdec_tb.sv"
     ],

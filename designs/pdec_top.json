@@ -24,6 +24,7 @@
     "rtl/top/apb_regs.sv",
     "rtl/top/event_counters.sv",
     "rtl/top/mbist.sv",
+    "rtl/top/pdec_assertions.sv",
     "rtl/top/pdec_top.sv"
   ],
   "inc": [],

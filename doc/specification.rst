@@ -450,6 +450,9 @@ The counters therefore register a tile's ``stat_valid`` and sent result on the f
 The ingress skid buffer has its own gate beside the pins, open while ``s_axis_tvalid`` is high, a beat is held or ``s_axis_tready`` is low.
 The reset synchronizers and their pipeline, the core side of the APB crossing, the counters' event flags and read register, and the gates' own hold counters stay on the free-running clock.
 In the idle run every patch is disabled, so only the ingress, its lookup and the drop counter wake, for a few clocks a beat.
+The bench sees the ports alone, so the gates and the held counts are checked by assertions in ``pdec_assertions``, which synthesis drops.
+They fail a run when a unit, SRAM port or tile gate passes an edge with none of its events within six clocks, or when a tile changes its counts more than four clocks away from a write-back request.
+A tile's events there are its reset, an offered job, a job between its accepting edge and ``job_done``, and ``res_tvalid``, all seen at its ports.
 The tree is built to 500 ps from the corner pin to the flops at SS, within 50 ps.
 The integration notes give this figure as the one that the neighbours on the same root must match, since port hold is judged against our own mean arrival.
 
@@ -490,3 +493,4 @@ RTL freeze
 The RTL is frozen at commit aa9ee6b, the change that gave the top's units their root clock gates, after which the routed top met timing and the power ratios.
 From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
 A change to the RTL after the freeze is made as an ECO, so that the frozen database can still be rebuilt.
+Assertions that leave the synthesized netlists unchanged, byte for byte, go into the RTL in place, since the frozen databases then rebuild as they were.

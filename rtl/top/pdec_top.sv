@@ -470,4 +470,31 @@ module pdec_top (
     .unit_active  (bist_unit_active)
   );
 
+  // ASSERTIONS
+  pdec_assertions #(
+    .TILES (TILES)
+  ) assertions (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .tile_rst_n    (tile_rst_n),
+    .scan_en       (scan_en),
+    .unit_active   ({bist_unit_active, counter_active, egress_active, scheduler_active, ingress_active || drain_pick_valid}),
+    .unit_clk      ({bist_clk, counter_clk, egress_clk, scheduler_clk, ingress_clk}),
+    .port_load     (port_load),
+    .buffer_full   (buffer_full),
+    .bist_active   (bist_active),
+    .port_clk      (port_clk),
+    .tile_clk      (tile_clk),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_done      (job_done),
+    .mem_req       (mem_req),
+    .mem_we        (mem_we),
+    .res_tvalid    (res_tvalid),
+    .stat_local    (stat_local),
+    .stat_flood    (stat_flood),
+    .stat_unpaired (stat_unpaired),
+    .stat_timeout  (stat_timeout)
+  );
+
 endmodule
