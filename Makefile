@@ -18,7 +18,7 @@ TOP_RTL := $(call design_files,designs/pdec_top.json)
 TILE_PLACED_DEF ?= $(BUILD_DIR)/layout/pdec_tile/tile_place.def
 TILE_PLACED_NETLIST ?= $(BUILD_DIR)/layout/pdec_tile/tile_place.v
 TILE_SLOW_LIB ?= $(BUILD_DIR)/layout/pdec_tile/pdec_tile_slow.lib
-LAYOUT_TARGETS := floorplan-tile place-tile views-tile floorplan-top place-top check-floorplan
+LAYOUT_TARGETS := floorplan-tile place-tile views-tile floorplan-top place-top views-top check-floorplan
 .PHONY: $(LAYOUT_TARGETS)
 ifeq ($(wildcard tools/layout.mk),)
 $(LAYOUT_TARGETS):
@@ -74,10 +74,32 @@ signoff-top:
 
 # Every level from its RTL to GDS and its views, the sign-off of each level, then the project's own checks,
 # which read the parasitics that sign-off writes. With -k every step runs, and any failure fails the whole.
-SIGNOFF_STEPS := signoff-tile signoff-top scan-shift flat-timing clock-tree reset-check own-checks
+SIGNOFF_STEPS := signoff-tile signoff-top ir-maps scan-shift flat-timing clock-tree reset-check own-checks
 .PHONY: signoff
-signoff: gds-tile views-tile tile-sources gds-top top-sources
+signoff: gds-tile views-tile tile-sources gds-top top-sources handoff
 	$(MAKE) -k $(SIGNOFF_STEPS)
+
+# IR MAPS
+# Pictures of each level's static drop at full load, from the voltage files that sign-off writes.
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_tile/ir --supply 0.7 --bin 0.5 --pixel 2 --out doc/pdec_tile_ir.png
+	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_top/ir --supply 0.7 --bin 1 --pixel 1 --out doc/pdec_top_ir.png
+
+# HAND-OFF
+# Each level's GDS, abstract, timing views at the three corners, final netlist, parasitics and constraints.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: gds-tile views-tile gds-top views-top
+	for level in pdec_tile pdec_top; do \
+	    mkdir -p $(HANDOFF_DIR)/$$level; \
+	    cp $(BUILD_DIR)/layout/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	    cp $(BUILD_DIR)/layout/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	    cp $(BUILD_DIR)/layout/$$level/$$level.lef $(BUILD_DIR)/layout/$$level/$$level.spef $(HANDOFF_DIR)/$$level/; \
+	    cp $(foreach corner,slow typical fast,$(BUILD_DIR)/layout/$$level/$${level}_$(corner).lib) $(HANDOFF_DIR)/$$level/; \
+	    cp constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	ls -l $(HANDOFF_DIR)/*
 
 # TESTS
 # The test command of CI.
