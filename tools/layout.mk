@@ -23,6 +23,7 @@ TILE_GDS := $(TILE_LAYOUT)/final.gds
 TOP_PLACED_DEF := $(TOP_LAYOUT)/top_place.def
 TOP_FINAL_DEF := $(TOP_LAYOUT)/final.def
 TOP_GDS := $(TOP_LAYOUT)/final.gds
+TOP_LEF := $(TOP_LAYOUT)/pdec_top.lef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 # run_stage: folder, script, log name, environment
@@ -43,7 +44,7 @@ route-tile: $(TILE_LAYOUT)/tile_route.odb
 final-tile: $(TILE_LAYOUT)/final.odb
 gds-tile: $(TILE_GDS)
 ir-tile: $(TILE_LAYOUT)/tile_ir.log
-views-tile: $(foreach corner,$(CORNERS),$(TILE_LAYOUT)/pdec_tile_$(corner).lib) $(TILE_LEF)
+views-tile: $(foreach corner,$(CORNERS),$(TILE_LAYOUT)/pdec_tile_$(corner).lib) $(TILE_LEF) $(TILE_LAYOUT)/pdec_tile.spef
 abstract-tile: $(TILE_LEF)
 picture-tile: doc/pdec_tile.png
 
@@ -111,12 +112,15 @@ $(TILE_LAYOUT)/pdec_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_SDC) flow/tile_v
 $(TILE_LEF): $(TILE_LAYOUT)/final.odb flow/tile_abstract.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/tile_abstract.tcl,tile_abstract,)
 
+$(TILE_LAYOUT)/pdec_tile.spef: $(TILE_LAYOUT)/final.odb flow/parasitics.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/parasitics.tcl,tile_parasitics,DESIGN=pdec_tile)
+
 doc/pdec_tile.png: $(TILE_PLACED_DEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TILE_LAYOUT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=400 PICTURE_HIDE=Nets/Power,Nets/Ground \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(TILE_LAYOUT)/picture.log 2>&1 || (tail -20 $(TILE_LAYOUT)/picture.log; exit 1)
 
 # TOP
-.PHONY: floorplan-top pdn-top scan-top place-top cts-top route-top final-top gds-top ir-top picture-top
+.PHONY: floorplan-top pdn-top scan-top place-top cts-top route-top final-top gds-top ir-top views-top picture-top
 floorplan-top: $(TOP_LAYOUT)/top_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/top_pdn.odb
 scan-top: $(TOP_LAYOUT)/top_scan.odb
@@ -126,6 +130,7 @@ route-top: $(TOP_LAYOUT)/top_route.odb
 final-top: $(TOP_LAYOUT)/final.odb
 gds-top: $(TOP_GDS)
 ir-top: $(TOP_LAYOUT)/top_ir.log
+views-top: $(foreach corner,$(CORNERS),$(TOP_LAYOUT)/pdec_top_$(corner).lib) $(TOP_LEF) $(TOP_LAYOUT)/pdec_top.spef
 picture-top: doc/pdec_top.png
 
 TOP_TILE_VIEWS := TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_SLOW_LIB)
@@ -187,6 +192,17 @@ $(TOP_LAYOUT)/top_ir.log: $(TOP_PLACED_DEF) $(TILE_LEF) $(TILE_LAYOUT)/pdec_tile
 	    > $(TOP_LAYOUT)/top_ir.tmp 2>&1 || (tail -20 $(TOP_LAYOUT)/top_ir.tmp; exit 1)
 	mv $(TOP_LAYOUT)/top_ir.tmp $@
 	grep -h "^IR " $@
+
+# Each corner's view of the top is written in a session of its own, on the tile's view of that corner.
+$(TOP_LAYOUT)/pdec_top_%.lib: $(TOP_LAYOUT)/final.odb $(TILE_LAYOUT)/pdec_tile_%.lib $(TOP_SDC) flow/top_views.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_views.tcl,top_views_$*,SDC=$(TOP_SDC) CORNER=$* TILE_LIB=$(TILE_LAYOUT)/pdec_tile_$*.lib)
+	grep -h "^top views" $(@D)/top_views_$*.log
+
+$(TOP_LEF): $(TOP_LAYOUT)/final.odb flow/top_abstract.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/top_abstract.tcl,top_abstract,)
+
+$(TOP_LAYOUT)/pdec_top.spef: $(TOP_LAYOUT)/final.odb flow/parasitics.tcl $(FLOW_COMMON)
+	$(call run_stage,$(@D),flow/parasitics.tcl,top_parasitics,DESIGN=pdec_top)
 
 doc/pdec_top.png: $(TOP_PLACED_DEF) $(TILE_LEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TOP_LAYOUT) BLOCK_LEFS=$(TILE_LEF) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=500 \
