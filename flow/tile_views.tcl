@@ -1,24 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] view_sdc.tcl]
 
 set corner $::env(CORNER)
 read_db $out/final.odb
 read_corner $corner
 
 # CONSTRAINTS
-# The view is written from a copy of the SDC without set_driving_cell, since
-# the port's driver would otherwise be counted into every arc of the model.
-set source [open $::env(SDC)]
-set copy [open $out/tile_views_$corner.sdc w]
-foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $copy $line
-  }
-}
-close $source
-close $copy
-set ::clock_tree_built 1
-read_sdc $out/tile_views_$corner.sdc
-set_propagated_clock [all_clocks]
+read_view_sdc $::env(SDC) $out/tile_views_$corner.sdc
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corner_slack "views $corner"
 report_flop_clock "views $corner" clk

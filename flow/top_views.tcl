@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] view_sdc.tcl]
 
 set corner $::env(CORNER)
 read_db $out/final.odb
@@ -6,20 +7,7 @@ read_corner $corner
 read_liberty $::env(TILE_LIB)
 
 # CONSTRAINTS
-# As for the tile, the view is written from a copy of the SDC without
-# set_driving_cell, so that no port driver is counted into the arcs.
-set source [open $::env(SDC)]
-set copy [open $out/top_views_$corner.sdc w]
-foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $copy $line
-  }
-}
-close $source
-close $copy
-set ::clock_tree_built 1
-read_sdc $out/top_views_$corner.sdc
-set_propagated_clock [all_clocks]
+read_view_sdc $::env(SDC) $out/top_views_$corner.sdc
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corner_slack "views $corner" top
 report_clock_latency -digits 1
