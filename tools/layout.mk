@@ -105,7 +105,7 @@ $(TILE_LAYOUT)/tile_ir.log: $(TILE_LAYOUT)/tile_place.odb $(TILE_SDC) flow/tile_
 	grep -h "^IR " $@
 
 # Each corner's view is written in a session of its own.
-$(TILE_LAYOUT)/pdec_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_SDC) flow/tile_views.tcl $(FLOW_COMMON)
+$(TILE_LAYOUT)/pdec_tile_%.lib: $(TILE_LAYOUT)/final.odb $(TILE_SDC) flow/tile_views.tcl flow/view_sdc.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/tile_views.tcl,tile_views_$*,SDC=$(TILE_SDC) CORNER=$*)
 	grep -h "^tile views" $(@D)/tile_views_$*.log
 
@@ -194,7 +194,7 @@ $(TOP_LAYOUT)/top_ir.log: $(TOP_PLACED_DEF) $(TILE_LEF) $(TILE_LAYOUT)/pdec_tile
 	grep -h "^IR " $@
 
 # Each corner's view of the top is written in a session of its own, on the tile's view of that corner.
-$(TOP_LAYOUT)/pdec_top_%.lib: $(TOP_LAYOUT)/final.odb $(TILE_LAYOUT)/pdec_tile_%.lib $(TOP_SDC) flow/top_views.tcl $(FLOW_COMMON)
+$(TOP_LAYOUT)/pdec_top_%.lib: $(TOP_LAYOUT)/final.odb $(TILE_LAYOUT)/pdec_tile_%.lib $(TOP_SDC) flow/top_views.tcl flow/view_sdc.tcl $(FLOW_COMMON)
 	$(call run_stage,$(@D),flow/top_views.tcl,top_views_$*,SDC=$(TOP_SDC) CORNER=$* TILE_LIB=$(TILE_LAYOUT)/pdec_tile_$*.lib)
 	grep -h "^top views" $(@D)/top_views_$*.log
 
