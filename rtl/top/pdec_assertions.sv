@@ -38,6 +38,19 @@ module pdec_assertions #(
   localparam int LATE   = 2;
   localparam int WINDOW = LATE + 4;
 
+  // ARMING
+  // The checks start once the core has been in reset for four clocks and has
+  // left it, since the histories below mean nothing before. The arming flags
+  // are the only registers with an initial value, so that a simulation from a
+  // random or unknown start never judges the random state of the histories.
+  logic [3:0] reset_history = 4'b0;
+  logic       armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !core_rst_n};
+    armed         <= core_rst_n && (armed || &reset_history);
+  end
+
   // TILE JOBS
   // A job runs from the edge that accepts it to its done pulse.
   logic [TILES-1:0] running;
@@ -84,7 +97,7 @@ module pdec_assertions #(
     localparam int    INDEX = gate < UNITS ? gate : (gate - UNITS) % TILES;
 
     always_ff @(posedge clk)
-      assert ($isunknown({ran[LATE], quiet}) || !ran[LATE] || quiet <= 4'(WINDOW))
+      assert (armed !== 1'b1 || $isunknown({ran[LATE], quiet}) || !ran[LATE] || quiet <= 4'(WINDOW))
         else $error("%s %0d ran with no event in the %0d clocks around its edge", NAME, INDEX, WINDOW);
   end
 
@@ -106,7 +119,7 @@ module pdec_assertions #(
     end
 
     always_ff @(posedge clk)
-      assert ($isunknown({changed[LATE], quiet}) || !changed[LATE] || quiet <= 4'(2 * LATE))
+      assert (armed !== 1'b1 || $isunknown({changed[LATE], quiet}) || !changed[LATE] || quiet <= 4'(2 * LATE))
         else $error("tile %0d changed its counts with no write-back in the %0d clocks around it", t, 2 * LATE);
   end
 
