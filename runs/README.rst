@@ -19,6 +19,8 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 7     tile sign-off, whole          f159177   +37.8         0         +9.9   1 track   0      3,705 placed  ``r07_unit_gates.rst``
 7     top sign-off, whole           b294a0b   +47.4         0         +5.7   none hard 0      7,820 final   ``r07_unit_gates.rst``
 7     top sign-off, whole           32fe761   +79.6         0         +5.8   none hard 0      7,850 final   ``r07_unit_gates.rst``
+8     tile make signoff, clean      e7e0b07   +37.8         0         +9.9   1 track   0      3,705 placed  ``r08_clean_signoff.rst``
+8     top make signoff, clean       e7e0b07   +79.6         0         +5.8   none hard 0      7,850 final   ``r08_clean_signoff.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.

@@ -1,0 +1,115 @@
+Goanna-PDEC integration notes
+=============================
+
+Goanna-PDEC is delivered as one hardened block, ``pdec_top``, which contains eight placed copies of the hardened tile ``pdec_tile`` and eight ``fakeram7_64x256`` SRAMs.
+These notes give what chip integration needs to place, clock, supply and time the block.
+The ports and registers are in the interface specification, and the function is in the specification.
+
+Deliverables
+------------
+
+``make handoff`` builds every level and collects its views in ``build/handoff/pdec_top`` and ``build/handoff/pdec_tile``.
+
+=================================== ==============================================================================
+file                                content
+=================================== ==============================================================================
+``NAME.gds``                        layout, the top's with the tile's layout merged in
+``NAME.lef``                        abstract, with the pins and the obstructions on every layer used
+``NAME_slow.lib``                   timing view at SS, 0.63 V, 100 C
+``NAME_typical.lib``                timing view at TT
+``NAME_fast.lib``                   timing view at FF
+``NAME.v``                          final netlist, without fill and tap cells
+``NAME.spef``                       parasitics of the final layout (the kit has one set of extraction rules for all corners)
+``NAME.sdc``                        constraints of both modes
+=================================== ==============================================================================
+
+Each timing view is written in a session of its own with only that corner loaded, from the SDC without ``set_driving_cell``.
+The writer leaves out path exceptions given with ``-through`` or ``-to``, so the views time the APB crossing's paths against the full clock period where the SDC allows them more.
+The views are too tight there, never too loose.
+
+The kit ships no layout of ``fakeram7_64x256``.
+Its cells in the top's GDS are empty, and the integrator must merge the SRAM's layout before DRC and LVS of the chip.
+Its timing is the kit's typical view derated by 10% at SS, and its power the 3 mW for each access that the requirements give, so every figure that includes the SRAM is an estimate.
+
+Outline and pins
+----------------
+
+The block is 282.42 x 390.42 um.
+The core clock ``clk`` enters at the southwest corner.
+The stream, APB, reset and scan pins are on the south edge, at the south end of the spine.
+Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
+
+Clock
+-----
+
+The tree runs from the ``clk`` pin to every flop of both levels, and it was built to a mean arrival of 500 ps at SS within 50 ps.
+Neighbours that share the clock's root must match the figures below, because port hold and setup are judged against the mean arrival at our own port registers.
+
+====== =============== ============= ========== ======================================
+corner mean arrival    earliest      latest     skew over 35,868 flops of both levels
+====== =============== ============= ========== ======================================
+SS     481.8 ps        440.8 ps      511.4 ps   70.7 ps
+FF     312.8 ps        282.4 ps      336.6 ps   54.2 ps
+====== =============== ============= ========== ======================================
+
+The figures come from the clock-tree check on the final netlists with sign-off's parasitics of both levels (run 8).
+The SRAM clock pins are reported apart, at 402 to 545 ps at SS and 262 to 348 ps at FF.
+
+Port timing
+-----------
+
+Every port is registered next to its pin, and no path runs from an input to an output.
+The budgets count from the mean clock arrival at the block's registers.
+
+==================================== ============================================
+ports                                budget
+==================================== ============================================
+``s_axis_*`` inputs                  input delay 400 ps
+``m_axis_*`` outputs                 output delay 500 ps
+``apb_*``                            5 ns either way, on ``pclk`` at 100 MHz
+``rst_n``, ``presetn``               asynchronous
+``scan_*``, ``test_mode``            20% of the 10 ns shift period in ``scan_shift``
+==================================== ============================================
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asynchronous, and each is synchronized inside the block.
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with the clocks running.
+``test_mode`` holds both synchronized resets inactive.
+
+Test
+----
+
+The modes are ``func`` and ``scan_shift`` (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns).
+There are 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
+
+========== ============= ===================================
+chains     length        flops
+========== ============= ===================================
+0 to 15    1,736 each    tile ``t`` chain ``c`` at ``2*t + c``
+16         8,088         the top's ``clk`` flops
+17         129           the top's ``pclk`` flops
+========== ============= ===================================
+
+The scan flops have only an inverted output, so every chain inverts at each flop.
+The two reset synchronizers' flops and the port handshake flops are on no chain.
+The memory BIST is started and read over APB, and it passes on the final netlist in simulation.
+
+Power
+-----
+
+The supply is a mesh on M8 and M9 for bumps on a 40 um pitch from (20, 20) um, with VDD and VSS alternating.
+Sign-off's full-load figure is 46.9 mW for the whole block with the SRAMs at 3 mW an access, at TT.
+The standard cells of both levels draw 16.004 mW at full load, 9.466 mW at half load and 2.312 mW in idle, from the three bench runs on the final netlists (run 8).
+Static drop at full load is 0.80% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8%.
+Drop scales with current, so at 1.25 times full load the two levels together drop about 1.4%, against the 3% allowed.
+
+.. image:: pdec_top_ir.png
+   :alt: static drop of the top's VDD (left) and VSS (right) at full load
+
+The maps (``make ir-maps``) show VDD on the left and VSS on the right, white for no drop and dark red for the top of the scale, which is the worst drop of either rail rounded up to 0.5 mV.
+The tiles and SRAMs are grey in the top's map, since their drop is counted in their own analysis.
+
+.. image:: pdec_tile_ir.png
+   :alt: static drop of the tile's VDD (left) and VSS (right) at full load
