@@ -61,5 +61,15 @@ foreach {name file} $::env(ACTIVITY) {
   puts [format "POWER %s total_mw %.6f internal_mw %.6f switching_mw %.6f leakage_mw %.6f macro_mw %.6f pad_mw %.6f" \
     $name [expr {1e3 * $total}] [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] \
     [expr {1e3 * $macro_total}] [expr {1e3 * [lindex $groups 23]}]]
+
+  # Power of every instance, for the breakdown by unit.
+  if {[info exists ::env(INSTANCE_POWER)]} {
+    set stream [open [file join $::env(INSTANCE_POWER) $name.tsv] w]
+    foreach inst [get_cells *] {
+      lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
+      puts $stream [join [list [get_full_name $inst] [get_property $inst ref_name] $internal $switching $leakage $total] \t]
+    }
+    close $stream
+  }
 }
 puts "power instances: [llength [get_cells *]], of them [llength $macros] macros"
