@@ -16,7 +16,7 @@ POWER_TOP_SPEF ?= $(wildcard $(basename $(POWER_TOP_DEF)).spef)
 POWER_TILE_LEF ?= $(POWER_TILE_DIR)/pdec_tile.lef
 POWER_TILE_LIB ?= $(POWER_TILE_DIR)/pdec_tile_typical.lib
 
-.PHONY: activity power sram-idle gating vt utilization own-checks
+.PHONY: activity power power-units sram-idle gating vt utilization own-checks
 own-checks: gating vt utilization activity sram-idle power
 
 # ACTIVITY
@@ -59,6 +59,14 @@ power: $(ACTIVITY)
 	python3 scripts/check_power.py --activity $< --tile-def $(POWER_TILE_DEF) --top-def $(POWER_TOP_DEF) \
 	    $(if $(POWER_TILE_SPEF),--tile-spef $(POWER_TILE_SPEF)) $(if $(POWER_TOP_SPEF),--top-spef $(POWER_TOP_SPEF)) \
 	    --tile-lef $(POWER_TILE_LEF) --tile-lib $(POWER_TILE_LIB) --platform $(POWER_PLATFORM) --work $(OWN_DIR)/power
+
+# The top's share by unit and by clock branch, in idle and at full load, with the fan-out of the ingress
+# word's body. This is a breakdown for reading, not a check.
+power-units: $(ACTIVITY)
+	python3 scripts/power_units.py --activity $< --top-def $(POWER_TOP_DEF) --top-netlist $(POWER_TOP_NETLIST) \
+	    $(if $(POWER_TOP_SPEF),--top-spef $(POWER_TOP_SPEF)) --tile-lef $(POWER_TILE_LEF) --tile-lib $(POWER_TILE_LIB) \
+	    --platform $(POWER_PLATFORM) --work $(OWN_DIR)/power_units --run idle --run full \
+	    --fanout 'ingress word body=ingress\.head_word\[(\d|\d\d|1\d\d|2[0-3]\d|240)\]\$$_DFFE_PP_'
 
 sram-idle: $(ACTIVITY)
 	python3 scripts/check_sram_idle.py --activity $<
