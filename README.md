@@ -48,6 +48,7 @@ From the repository root, with `build/` pointing at a scratch folder:
     make signoff                             # every level to GDS and its views, each level's sign-off, then our own checks
     make handoff                             # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
     make eq-tile-placed                      # placed tile against the RTL
+    make power-units                         # the top's power by unit and clock branch, idle and full load
     make bench                               # the eleven runs in both simulators
     python3 model/test_model.py              # the reference model's own tests
     make test                                # everything that CI runs
@@ -69,20 +70,20 @@ It runs the model's tests, `signoff run --only lock,design,bench` at both levels
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review, layout pictures and IR maps |
 | `runs/` | the table of runs and their records |
-| `scripts/` | the project's own checks: floorplan, scan shift, flat timing, clock tree, power ratios, SRAM enables, gating, Vt, utilization, and the IR feed points |
+| `scripts/` | the project's own checks: floorplan, scan shift, flat timing, clock tree, power ratios, SRAM enables, gating, Vt, utilization, and the IR feed points; the top's power breakdown by unit |
 
 ## Open
 
 `signoff/pending` is empty: no sign-off item and no own check is open.
 What remains weak or unchecked:
 
-- The idle ratio passes with little margin (14.4% against 15%), and the ratios rest on the kit's typical Liberty and on the SRAM left out as a macro. In idle the top draws 1.73 of the 2.31 mW (0.17 mW of it leakage) and each tile 0.07 mW, all leakage. We have not broken the top's share down by unit.
+- The idle ratio passes with little margin (14.4% against 15%), and the ratios rest on the kit's typical Liberty and on the SRAM left out as a macro. In idle the top draws 1.73 of the 2.31 mW and each tile 0.07 mW, all leakage. `make power-units` breaks the top's share down (run 10): 0.43 mW in the free-running clock branch, 0.28 mW in the ingress word's fan-out over the spine to the eight write buffers, which changes with every dropped beat, and 0.16 mW in the counters' branch, which each dropped beat opens for the drop counter. A trial of the two RTL changes that stop the last two, on a branch and laid out but not signed off, gave an idle ratio of 12.2% and a half-load ratio of 58.5%. They stay off `main` because the RTL is frozen, and are the first candidates for an ECO.
 - The top's hold slack is thin: +4.8 ps at FF in sign-off and +5.2 ps flat. The worst path is a scan input to the first flop of the `pclk` chain, judged in the functional mode with no input delay against the mean arrival.
 - The kit has no layout of the 64x256 SRAM. It stays an empty cell in the top's GDS, judged by its LEF, and its power (3 mW an access) and timing (typical view, derated 10%) are estimates.
 - The trunk from the corner pin to the root point is the tree builder's chain of four buffers, moved by the tree stage onto the south band and up the spine (run 9). Below the root gates the tree is the tree builder's own (about 1,900 buffers). The SRAM clock pins arrive from 406 to 545 ps at SS, against 444 to 516 ps for the flops, which sign-off's timing covers.
 - The top has 32,440 cells at synthesis against the estimate of 14,000, within the 42,000 that sign-off accepts.
-- Four mutants of the top change only power, by holding a gate open: the scheduler gate's hold counter (1), the tile gate's `reset_tail` (15), tile 7's port gate enable (20) and the scheduler's `inflight` (93). The assertions in `pdec_assertions` fail the bench on each of them, applied by hand (run 8). Sign-off's mutant check reads the top flattened and without assertions, so they remain its survivors, within its bars, and its proof that would set a power-only mutant aside does not finish at this size.
-- The tile's mutant 106 makes the loader's port register load on every clock. It changes no output, since only the load steps read that register and it then holds the same word, but sign-off's bounded proof left it undecided, so it survived in each tile sign-off of run 9 (run 8 had set it aside as proved). No test can catch it.
+- Four mutants of the top change only power, by holding a gate open: the scheduler gate's hold counter (1), the tile gate's `reset_tail` (15), tile 7's port gate enable (20) and the scheduler's `inflight` (93). The assertions in `pdec_assertions` fail the bench on each of them, applied by hand (run 8). Sign-off's mutant check reads the top flattened and without assertions, so they remain its survivors, within its bars, and its proof that would set a power-only mutant aside does not finish at this size, also with `patience = 3` (run 10).
+- The tile's mutant 106 makes the loader's port register load on every clock. It changes no output, since only the load steps read that register and it then holds the same word, but sign-off's bounded proof left it undecided, so it survived in each tile sign-off of run 9 (run 8 had set it aside as proved), and with `patience = 3` (run 10). No test can catch it.
 - The assertions check the clock gates only against a window of six clocks around each unit's events, so a gate that stays open a few clocks too long is not caught.
 - The Liberty views leave out the SDC's exceptions given with `-through` or `-to`, so they are too tight on the APB crossing's paths.
 - `duplicates` finds the top's and the tile's place, route and final stages alike, since both are the same sequence of plain commands, and the local rules written twice in `st_cell` and `st_local_cell`.
