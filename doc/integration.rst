@@ -103,6 +103,7 @@ Power
 The supply is a mesh on M8 and M9 for bumps on a 40 um pitch from (20, 20) um, with VDD and VSS alternating.
 Sign-off's full-load figure is 46.9 mW for the whole block with the SRAMs at 3 mW an access, at TT.
 The standard cells of both levels draw 15.999 mW at full load, 9.461 mW at half load and 2.305 mW in idle, from the three bench runs on the final netlists (run 9).
+In idle the tiles draw only leakage (0.072 mW each), and the top's cells 1.732 mW, of which 0.43 mW is the free-running clock branch, 0.28 mW the ingress word's fan-out to the write buffers and 0.16 mW the counters' branch, both woken by dropped beats (``make power-units``, run 10).
 Static drop at full load is 0.80% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8%.
 Drop scales with current, so at 1.25 times full load the two levels together drop about 1.4%, against the 3% allowed.
 

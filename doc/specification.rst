@@ -452,7 +452,8 @@ Enables that come straight from a tile's outputs arrive too late for a gate at t
 The counters therefore register a tile's ``stat_valid`` and sent result on the free-running clock first, and take the counts a clock later, which the tile holds until its next commit.
 The ingress skid buffer has its own gate beside the pins, open while ``s_axis_tvalid`` is high, a beat is held or ``s_axis_tready`` is low.
 The reset synchronizers and their pipeline, the core side of the APB crossing, the counters' event flags and read register, and the gates' own hold counters stay on the free-running clock.
-In the idle run every patch is disabled, so only the ingress, its lookup and the drop counter wake, for a few clocks a beat.
+In the idle run every patch is disabled, so only the ingress, its lookup and the counters' gate (for the drop counter) wake, for a few clocks a beat.
+The ingress word's body still changes with every beat on its way along the spine to the write buffers, whose clocks stay stopped.
 The bench sees the ports alone, so the gates and the held counts are checked by assertions in ``pdec_assertions``, which synthesis drops.
 They fail a run when a unit, SRAM port or tile gate passes an edge with none of its events within six clocks, or when a tile changes its counts more than four clocks away from a write-back request.
 A tile's events there are its reset, an offered job, a job between its accepting edge and ``job_done``, and ``res_tvalid``, all seen at its ports.
