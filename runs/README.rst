@@ -25,6 +25,8 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 9     tile make signoff, clean      67aaea9   +37.8         0         +9.9   1 track   0      3,705 placed  ``r09_clock_trunk.rst``
 9     top make signoff, clean       67aaea9   +82.7         0         +4.8   none hard 0      7,904 final   ``r09_clock_trunk.rst``
 10    top route, idle trial         fa8b628+  +57.1 (flow)  0         +5.8   none hard 0      see record    ``r10_idle_power.rst``
+10    tile make signoff, clean      57b0256   +37.8         0         +9.9   1 track   0      3,705 placed  ``r10_idle_power.rst``
+10    top make signoff, clean       57b0256   +82.7         0         +4.8   none hard 0      7,904 final   ``r10_idle_power.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.

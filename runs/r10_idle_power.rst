@@ -90,3 +90,23 @@ Mutant proofs with more time
 Sign-off's mutant check replaces a survivor that a proof shows to change no output, and it gives each proof about a minute, times the configuration's ``patience``.
 With ``patience = 3`` in a scratch copy of both configurations at fa8b628, the top kept its four survivors (1, 15, 20 and 93, 868 s) and the tile its one (106, 210 s), the same as with the default.
 So more time does not settle them, and the configurations keep the default.
+
+Clean run and CI
+----------------
+
+``make signoff`` on a fresh clone of 57b0256 rebuilt both levels, and their final DEFs were the same byte for byte as those of the clean run of 67aaea9 (run 9).
+Both levels signed off, and every own check passed with the figures of run 9, the power ratios included:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdec_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat-timing slow func: setup worst +29.1 ps, ..., hold worst +26.7 ps, ...
+   PASS flat-timing fast func: setup worst +253.1 ps, ..., hold worst +5.2 ps, ...
+   PASS clock-tree pdec_top slow: insertion 515.9 ps (limit 600), skew 72.2 ps (limit 100), mean 484.2 ps (target 500 +-50), 35868 flops; ...
+   PASS gating: 99.3% of 36000 flops behind a clock gate (35765 gated, target at least 95%)
+   PASS power idle: 14.4% of full load (2.305 of 15.999 mW, limit 15%)
+   PASS power half: 59.1% of full load (9.461 of 15.999 mW, limit 62%)
+
+CI (``.ci/run`` on a fresh clone of 61e93d0, with an empty ``HOME``) passed 15 of 15 steps in 53 minutes, beside the clean run.
+The power check of the clean run of 67aaea9 had been cut off when its session ended, and ``make power`` in that checkout then passed with the same ratios (14.4% and 59.1%).
