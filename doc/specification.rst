@@ -457,8 +457,12 @@ The ingress word's body still changes with every beat on its way along the spine
 The bench sees the ports alone, so the gates and the held counts are checked by assertions in ``pdec_assertions``, which synthesis drops.
 They fail a run when a unit, SRAM port or tile gate passes an edge with none of its events within six clocks, or when a tile changes its counts more than four clocks away from a write-back request.
 A tile's events there are its reset, an offered job, a job between its accepting edge and ``job_done``, and ``res_tvalid``, all seen at its ports.
-The tree is built to 500 ps from the corner pin to the flops at SS, within 50 ps.
-The integration notes give this figure as the one that the neighbours on the same root must match, since port hold is judged against our own mean arrival.
+The tree is built to a mean arrival of 500 ps from the corner pin to the flops at SS, within 50 ps.
+At FF the same tree arrives earlier.
+The kit's SLVT clock buffers (BUFx4 to BUFx12f) take 0.57 to 0.67 of their SS delay at FF, for input slews of 10 to 40 ps and loads of 6 to 46 fF, and the wire's share changes little between the corners.
+The figure agreed for FF is therefore 320 ps within 40 ps, the SS figure and tolerance scaled by 0.64 and the tolerance widened by that spread.
+These two figures are what the neighbours on the same root must match, since port hold and setup are judged against our own mean arrival.
+At each corner the mean over the flops of both levels, and apart from it the mean over the registers of each stream interface, must lie within the figure, and ``make clock-tree`` checks all three.
 
 Sizes
 ~~~~~

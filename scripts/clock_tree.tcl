@@ -3,9 +3,15 @@ source [file join [file dirname [info script]] read_flat.tcl]
 set clock clk
 set latency_limit 600.0                ;# ps, corner pin to any flop
 set skew_limit 100.0                   ;# ps, across both levels
-set target 500.0                       ;# ps, the mean the tree is built to at SS
-set tolerance 50.0
 set label "$design $corner"
+
+# The mean arrival agreed with the neighbours on the same root, in ps, and its tolerance
+array set targets {slow {500.0 50.0} fast {320.0 40.0}}
+if {![info exists targets($corner)]} {
+  puts "FAIL clock-tree $label: no agreed arrival for the corner $corner"
+  exit 1
+}
+lassign $targets($corner) target tolerance
 
 # TREE
 # A built tree starts at one root buffer next to the port, so any other load on the port's net means there is none.
@@ -69,6 +75,50 @@ foreach entry $times {
 set mean [expr {$sum / [llength $times]}]
 set skew [expr {$last - $first}]
 
+# PORT REGISTERS
+# The stream interfaces meet the neighbours' registers, so their own mean arrival is held to the same target.
+array set arrival {}
+foreach entry $times {
+  set arrival([lindex $entry 1]) [lindex $entry 0]
+}
+proc clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+set interfaces {}
+set input_ends [get_fanout -flat -endpoints_only -from [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]]
+lappend interfaces s_axis [clock_pins [lsort -unique [lmap pin $input_ends {get_full_name [get_property $pin instance]}]]]
+set output_starts [get_fanin -flat -startpoints_only -to [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]]
+set output_pins {}
+foreach pin $output_starts {
+  if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+    lappend output_pins [get_full_name $pin]
+  }
+}
+lappend interfaces m_axis [lsort -unique $output_pins]
+set port_means {}
+foreach {interface pins} $interfaces {
+  set found {}
+  foreach pin $pins {
+    if {[info exists arrival($pin)]} {
+      lappend found $arrival($pin)
+    }
+  }
+  if {[llength $found] == 0} {
+    puts "FAIL clock-tree $label: no registers found at the $interface ports"
+    exit 1
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}$found] / [llength $found]}]
+  lappend port_means $interface $port_mean
+  puts [format "  %s port registers: %d, mean %.1f ps, from %.1f to %.1f ps" $interface [llength $found] $port_mean \
+    [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
+}
+
 set tile_flops 0
 foreach entry $times {
   incr tile_flops [string match {slice\[*\].tile/*} [lindex $entry 1]]
@@ -93,11 +143,16 @@ if {$last > $latency_limit} {
 if {$skew > $skew_limit} {
   lappend problems [format "skew %.1f ps over %.0f" $skew $skew_limit]
 }
-# The neighbours match the mean at SS, so the other corners only report it.
-if {$corner eq "slow" && abs($mean - $target) > $tolerance} {
+if {abs($mean - $target) > $tolerance} {
   lappend problems [format "mean %.1f ps off %.0f +-%.0f" $mean $target $tolerance]
 }
-set band [expr {$corner eq "slow" ? [format " (target %.0f +-%.0f)" $target $tolerance] : ""}]
+foreach {interface port_mean} $port_means {
+  if {abs($port_mean - $target) > $tolerance} {
+    lappend problems [format "%s port registers' mean %.1f ps off %.0f +-%.0f" $interface $port_mean $target $tolerance]
+  }
+}
+set band [format " (target %.0f +-%.0f)" $target $tolerance]
+set band "$band, [join [lmap {interface port_mean} $port_means {format {%s %.1f ps} $interface $port_mean}] {, }]"
 set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
 puts [format "%s clock-tree %s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), mean %.1f ps%s,\
   %d flops; parasitics %s%s" $verdict $label $last $latency_limit $skew $skew_limit $mean $band \
