@@ -66,11 +66,15 @@ early-tile: $(SYNTH_DIR)/pdec_tile/synth.v
 early-top: views-tile $(SYNTH_DIR)/pdec_top/synth.v
 	signoff run signoff/pdec_top.toml --early $(SYNTH_DIR)/pdec_top/synth.v
 
-signoff-tile:
-	signoff run signoff/pdec_tile.toml
+# SIGNOFF_FLAGS = --release holds both levels to the release bars, with nothing open.
+SIGNOFF_FLAGS ?=
 
+signoff-tile:
+	signoff run signoff/pdec_tile.toml $(SIGNOFF_FLAGS)
+
+# The top reads the tile's report, so the two never run side by side.
 signoff-top:
-	signoff run signoff/pdec_top.toml
+	signoff run signoff/pdec_top.toml $(SIGNOFF_FLAGS)
 
 # Every level from its RTL to GDS and its views, the sign-off of each level, then the project's own checks,
 # which read the parasitics that sign-off writes. With -k every step runs, and any failure fails the whole.
@@ -78,6 +82,10 @@ SIGNOFF_STEPS := signoff-tile signoff-top ir-maps scan-shift flat-timing clock-t
 .PHONY: signoff
 signoff: gds-tile views-tile tile-sources gds-top top-sources handoff
 	$(MAKE) -k $(SIGNOFF_STEPS)
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # IR MAPS
 # Pictures of each level's static drop at full load, from the voltage files that sign-off writes.
