@@ -128,8 +128,8 @@ Second review
    * - S6
      - Only an upper bound was set on insertion delay, so a neighbour on the same root launching 150 ps earlier could break port hold unseen.
      - serious
-     - The insertion delay is built to 500 ps at SS within 50 ps, and the integration notes give the mean arrival at SS and FF (484.2 and 315.2 ps in run 9) as the figures that neighbours on the shared root must match. Port budgets count from the mean arrival at our registers.
-     - ``make clock-tree`` on the final top at SS and FF, flat with sign-off's parasitics of both levels (run 9; SS alone in runs 7 and 8)
+     - The specification and the integration notes state the agreed mean arrival, 500 ps within 50 ps at SS and 320 ps within 40 ps at FF, and the tree is built to the SS figure. Port budgets count from the mean arrival at our registers, and the mean at the stream port registers is held to the same figures (462.9 and 460.7 ps at SS, 302.9 and 304.0 ps at FF in run 11).
+     - ``make clock-tree`` on the final top at SS and FF, flat with sign-off's parasitics of both levels: the mean over all flops and over each stream interface's registers (run 11; in runs 7 to 10 only the mean over all flops at SS was checked)
 
 Review of the architecture changes
 ----------------------------------

@@ -42,9 +42,19 @@ Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
 Clock
 -----
 
-The tree runs from the ``clk`` pin to every flop of both levels, and it was built to a mean arrival of 500 ps at SS within 50 ps.
+The tree runs from the ``clk`` pin to every flop of both levels.
 Its trunk runs from the pin along the south band to the foot of the spine and up the spine to the root point at its centre, where the tile and unit clock gates stand.
-Neighbours that share the clock's root must match the figures below, because port hold and setup are judged against the mean arrival at our own port registers.
+Neighbours that share the clock's root must match the agreed mean arrival below, because port hold and setup are judged against the mean arrival at our own port registers.
+
+====== ===================== ==================== ====================
+corner agreed mean arrival   ``s_axis`` registers ``m_axis`` registers
+====== ===================== ==================== ====================
+SS     500 ps within 50 ps   462.9 ps (515)       460.7 ps (130)
+FF     320 ps within 40 ps   302.9 ps (515)       304.0 ps (130)
+====== ===================== ==================== ====================
+
+The port registers are the flops that the stream inputs reach and those that drive the stream outputs, with their count in parentheses.
+Over all flops the tree gives:
 
 ====== =============== ============= ========== ======================================
 corner mean arrival    earliest      latest     skew over 35,868 flops of both levels
@@ -53,7 +63,7 @@ SS     484.2 ps        443.7 ps      515.9 ps   72.2 ps
 FF     315.2 ps        284.6 ps      340.4 ps   55.8 ps
 ====== =============== ============= ========== ======================================
 
-The figures come from ``make clock-tree`` on the final netlists with sign-off's parasitics of both levels, at SS and FF (run 9).
+The figures come from ``make clock-tree`` on the final netlists with sign-off's parasitics of both levels, at SS and FF (the clean run of 56720c4, run 11, whose layouts are those of runs 9 and 10).
 The SRAM clock pins are reported apart, at 406 to 545 ps at SS and 265 to 348 ps at FF.
 
 Port timing

@@ -27,6 +27,10 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 10    top route, idle trial         fa8b628+  +57.1 (flow)  0         +5.8   none hard 0      see record    ``r10_idle_power.rst``
 10    tile make signoff, clean      57b0256   +37.8         0         +9.9   1 track   0      3,705 placed  ``r10_idle_power.rst``
 10    top make signoff, clean       57b0256   +82.7         0         +4.8   none hard 0      7,904 final   ``r10_idle_power.rst``
+11    tile sign-off, release bars   57b0256   +37.8         0         +9.9   1 track   0      3,705 placed  ``r11_release.rst``
+11    top sign-off, release bars    57b0256   +82.7         0         +4.8   none hard 0      7,904 final   ``r11_release.rst``
+11    tile make signoff, clean      56720c4   +37.8         0         +9.9   1 track   0      3,705 placed  ``r11_release.rst``
+11    top make signoff, clean       56720c4   +82.7         0         +4.8   none hard 0      7,904 final   ``r11_release.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.
