@@ -128,7 +128,7 @@ Second review
    * - S6
      - Only an upper bound was set on insertion delay, so a neighbour on the same root launching 150 ps earlier could break port hold unseen.
      - serious
-     - The specification and the integration notes state the agreed mean arrival, 500 ps within 50 ps at SS and 320 ps within 40 ps at FF, and the tree is built to the SS figure. Port budgets count from the mean arrival at our registers, and the mean at the stream port registers is held to the same figures (462.9 and 460.7 ps at SS, 302.9 and 304.0 ps at FF in run 11).
+     - The specification and the integration notes state the mean arrival that the neighbours must match, 500 ps within 50 ps at SS and 320 ps within 40 ps at FF, and the tree is built to the SS figure. Port budgets count from the mean arrival at our registers, and the mean at the stream port registers is held to the same figures (462.9 and 460.7 ps at SS, 302.9 and 304.0 ps at FF in run 11).
      - ``make clock-tree`` on the final top at SS and FF, flat with sign-off's parasitics of both levels: the mean over all flops and over each stream interface's registers (run 11; in runs 7 to 10 only the mean over all flops at SS was checked)
 
 Review of the architecture changes

@@ -44,10 +44,10 @@ Clock
 
 The tree runs from the ``clk`` pin to every flop of both levels.
 Its trunk runs from the pin along the south band to the foot of the spine and up the spine to the root point at its centre, where the tile and unit clock gates stand.
-Neighbours that share the clock's root must match the agreed mean arrival below, because port hold and setup are judged against the mean arrival at our own port registers.
+Neighbours that share the clock's root must match the mean arrival below, because port hold and setup are judged against the mean arrival at our own port registers.
 
 ====== ===================== ==================== ====================
-corner agreed mean arrival   ``s_axis`` registers ``m_axis`` registers
+corner mean arrival to match ``s_axis`` registers ``m_axis`` registers
 ====== ===================== ==================== ====================
 SS     500 ps within 50 ps   462.9 ps (515)       460.7 ps (130)
 FF     320 ps within 40 ps   302.9 ps (515)       304.0 ps (130)

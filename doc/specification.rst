@@ -460,7 +460,7 @@ A tile's events there are its reset, an offered job, a job between its accepting
 The tree is built to a mean arrival of 500 ps from the corner pin to the flops at SS, within 50 ps.
 At FF the same tree arrives earlier.
 The kit's SLVT clock buffers (BUFx4 to BUFx12f) take 0.57 to 0.67 of their SS delay at FF, for input slews of 10 to 40 ps and loads of 6 to 46 fF, and the wire's share changes little between the corners.
-The figure agreed for FF is therefore 320 ps within 40 ps, the SS figure and tolerance scaled by 0.64 and the tolerance widened by that spread.
+The figure for FF is therefore 320 ps within 40 ps, the SS figure and tolerance scaled by 0.64 and the tolerance widened by that spread.
 These two figures are what the neighbours on the same root must match, since port hold and setup are judged against our own mean arrival.
 At each corner the mean over the flops of both levels, and apart from it the mean over the registers of each stream interface, must lie within the figure, and ``make clock-tree`` checks all three.
 

@@ -1,8 +1,8 @@
-Run 11: the release bars, and the agreed clock arrival at the port registers
-============================================================================
+Run 11: the release bars, and the specified clock arrival at the port registers
+===============================================================================
 
 Run 10 signed off both levels with ``signoff run`` as ``make signoff`` calls it, which does not apply the release bars.
-This run applies them to the same databases, and it extends ``make clock-tree`` from the mean over all flops at SS to an agreed mean arrival at both corners, held by all flops and by the stream port registers.
+This run applies them to the same databases, and it extends ``make clock-tree`` from the mean over all flops at SS to a specified mean arrival at both corners, held by all flops and by the stream port registers.
 
 Release bars
 ------------
@@ -22,8 +22,8 @@ It found no tile report, since every run empties its own folder first, and stopp
 Run again once the tile's run had ended, it passed.
 The Makefile now says that the two levels never run side by side, and ``make release`` runs ``make signoff`` with the release bars.
 
-Agreed clock arrival
---------------------
+Specified clock arrival
+-----------------------
 
 The specification set only the SS mean (500 ps within 50 ps) that the neighbours on the clock's root must match, and the clock-tree check held the mean over all flops to it at SS alone.
 Port hold and setup are judged against the mean arrival at our registers, and the registers that meet a neighbour are those of the stream interfaces, so the check now also takes their mean apart.
@@ -42,7 +42,7 @@ The kit's SLVT clock buffers give 0.57 to 0.67 of their SS delay at FF (BUFx4, B
    PASS clock-tree pdec_top fast: insertion 340.4 ps (limit 600), skew 55.8 ps (limit 100), mean 315.2 ps (target 320 +-40), s_axis 302.9 ps, m_axis 304.0 ps, 35868 flops; ...
 
 The port registers sit at the south end of the spine, nearest the trunk, and arrive 21 to 24 ps before the mean of all flops at SS.
-They are within the agreed figures at both corners, 37 ps inside the SS tolerance at worst.
+They are within the specified figures at both corners, 37 ps inside the SS tolerance at worst.
 
 The check was seen to fail once, on a copy of the script with the SS figure set to 420 ps within 30 ps:
 
@@ -53,7 +53,7 @@ The check was seen to fail once, on a copy of the script with the SS figure set 
 Not checked
 -----------
 
-The APB registers are on ``pclk``, whose root is not shared with the stream neighbours, so no agreed arrival is set for them.
+The APB registers are on ``pclk``, whose root is not shared with the stream neighbours, so no arrival is specified for them.
 The FF figure rests on the buffers' delay ratio, and the tree was built to the SS figure alone.
 
 Clean run and CI

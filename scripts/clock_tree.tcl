@@ -5,10 +5,10 @@ set latency_limit 600.0                ;# ps, corner pin to any flop
 set skew_limit 100.0                   ;# ps, across both levels
 set label "$design $corner"
 
-# The mean arrival agreed with the neighbours on the same root, in ps, and its tolerance
+# The mean arrival that the neighbours on the same root must match, in ps, and its tolerance
 array set targets {slow {500.0 50.0} fast {320.0 40.0}}
 if {![info exists targets($corner)]} {
-  puts "FAIL clock-tree $label: no agreed arrival for the corner $corner"
+  puts "FAIL clock-tree $label: no specified arrival for the corner $corner"
   exit 1
 }
 lassign $targets($corner) target tolerance

@@ -11,7 +11,7 @@ Both levels pass sign-off in a whole `make signoff` run from a clean checkout of
 The project's own checks pass in the same run: scan shift at both levels, flat timing at SS and FF in both modes, the clock tree over both levels at SS and FF, the four-state reset check, SRAM enables in idle, clock gating, the SLVT share, utilization and the power ratios.
 Both levels also pass with sign-off's release bars (`signoff run --release`, run 11, on the build of `57b0256`).
 The final DEFs of runs 9, 10 and 11 are the same byte for byte, and every figure below is the same in each.
-Since `57b0256` the clock-tree check also holds the stream port registers to the mean arrival agreed at SS and FF (`56720c4`), and `make release` runs `make signoff` with the release bars (`b232afa`); the rest are documents.
+Since `57b0256` the clock-tree check also holds the stream port registers to the mean arrival specified for SS and FF (`56720c4`), and `make release` runs `make signoff` with the release bars (`b232afa`); the rest are documents.
 `make handoff` collects the views of each level, and the [integration notes](doc/integration.rst) give the clock, port, reset, test and power figures for chip integration.
 The RTL is frozen at commit `aa9ee6b` (see the specification's section on the RTL freeze).
 
@@ -28,7 +28,7 @@ Figures come from the runs named in [runs/](runs/README.rst) and the commit in e
 | tile cells | about 24,000 | 23,178 at D = 3 | 3, `85aff86` | met |
 | top cells | about 14,000 | 32,440 at synthesis | 7, `aa9ee6b` | over the estimate, under the 42,000 that synthesis may hold |
 | patch-round time | at most 48 cycles | 41 (`FIGURE patch_cycles`, `+test=full`) | 11, `56720c4` | met |
-| insertion delay, corner to any flop | under 600 ps, with a mean of 500 +-50 ps at SS and 320 +-40 ps at FF agreed with the neighbours | 515.9 ps latest, mean 484.2 ps at SS; 340.4 ps latest, mean 315.2 ps at FF; stream port registers' means 462.9 and 460.7 ps at SS, 302.9 and 304.0 ps at FF (`make clock-tree`, flat, sign-off's parasitics of both levels) | 11, `56720c4` | met |
+| insertion delay, corner to any flop | under 600 ps, with a mean of 500 +-50 ps at SS and 320 +-40 ps at FF for the neighbours to match | 515.9 ps latest, mean 484.2 ps at SS; 340.4 ps latest, mean 315.2 ps at FF; stream port registers' means 462.9 and 460.7 ps at SS, 302.9 and 304.0 ps at FF (`make clock-tree`, flat, sign-off's parasitics of both levels) | 11, `56720c4` | met |
 | skew across both levels | under 100 ps | 72.2 ps at SS and 55.8 ps at FF over 35,868 flops (`make clock-tree`); SRAM clock pins 406 to 545 ps at SS, reported apart | 11, `56720c4` | met |
 | tile outline | 1:1.2 at 58%, pins on the spine edge, M1 to M6 | 67.58 x 81.27 um, 57.9%, 709 pins on the east edge, M2 to M6 used | 4 | met |
 | top channels and layers | at most 10 um, M1 to M7 | 8.78 um; routed on M2 to M7 | 7 | met |
@@ -88,7 +88,7 @@ What remains weak or unchecked:
 - The top has 32,440 cells at synthesis against the estimate of 14,000, within the 42,000 that sign-off accepts.
 - Four mutants of the top change only power, by holding a gate open: the scheduler gate's hold counter (1), the tile gate's `reset_tail` (15), tile 7's port gate enable (20) and the scheduler's `inflight` (93). The assertions in `pdec_assertions` fail the bench on each of them, applied by hand (run 8). Sign-off's mutant check reads the top flattened and without assertions, so they remain its survivors, within its bars, and its proof that would set a power-only mutant aside does not finish at this size, also with `patience = 3` (run 10).
 - The tile's mutant 106 makes the loader's port register load on every clock. It changes no output, since only the load steps read that register and it then holds the same word, but sign-off's bounded proof left it undecided, so it survived in each tile sign-off of runs 9 and 10 (run 8 had set it aside as proved), also with `patience = 3` (run 10). No test can catch it.
-- The mean arrival agreed for FF (320 ps within 40 ps) is derived from the SS figure by the clock buffers' delay ratio, and the tree is built to the SS figure alone. The `pclk` registers have no agreed arrival, since no stream neighbour shares that root.
+- The mean arrival specified for FF (320 ps within 40 ps) is derived from the SS figure by the clock buffers' delay ratio, and the tree is built to the SS figure alone. The `pclk` registers have no specified arrival, since no stream neighbour shares that root.
 - The assertions check the clock gates only against a window of six clocks around each unit's events, so a gate that stays open a few clocks too long is not caught.
 - The Liberty views leave out the SDC's exceptions given with `-through` or `-to`, so they are too tight on the APB crossing's paths.
 - `duplicates` finds the top's and the tile's place, route and final stages alike, since both are the same sequence of plain commands, and the local rules written twice in `st_cell` and `st_local_cell`.
