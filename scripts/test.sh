@@ -5,31 +5,27 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export TMPDIR=/tmp
 
-passed=0
-failed=0
-failures=()
+# Three lanes run side by side: each level's bench then its mutants and coverage, and the model with the
+# flow through placement. Each lane keeps its own log and list of results, printed in order at the end.
+lanes=$(mktemp -d)
 
 step() {
-    local name=$1
-    shift
+    local lane=$1
+    local name=$2
+    shift 2
     local start=$SECONDS
     echo "=== $name"
     if "$@"; then
-        passed=$((passed + 1))
         echo "--- $name: passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name: FAILED in $((SECONDS - start)) s"
+        echo "$name: passed in $((SECONDS - start)) s" >&3
+        echo "passed $name" >> "$lanes/$lane.results"
+        return 0
     fi
+    echo "--- $name: FAILED in $((SECONDS - start)) s"
+    echo "$name: FAILED in $((SECONDS - start)) s" >&3
+    echo "failed $name" >> "$lanes/$lane.results"
+    return 1
 }
-
-# MODEL
-step "reference model" python3 model/test_model.py
-
-# SOURCES AND BENCH
-step "tile sources and bench" signoff run signoff/pdec_tile.toml --only lock,design,bench
-step "top sources and bench" signoff run signoff/pdec_top.toml --only lock,design,bench
 
 # MUTANTS AND COVERAGE
 # They are judged once every run of the bench passes on the RTL, since a failing run catches every mutant.
@@ -37,32 +33,80 @@ bench_passed() {
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
         "build/signoff/$1/report.json" 2> /dev/null
 }
-for level in pdec_tile pdec_top; do
+
+level_lane() {
+    local level=$1
+    step $level "$level sources and bench" signoff run signoff/$level.toml --only lock,design,bench
     if bench_passed $level; then
-        step "$level mutants and coverage" signoff run signoff/$level.toml --only mutants,coverage \
+        step $level "$level mutants and coverage" signoff run signoff/$level.toml --only mutants,coverage \
             --out build/signoff/$level.mutants
     else
         echo "=== $level mutants and coverage: not judged while the bench fails"
+        echo "failed $level mutants and coverage (not judged)" >> "$lanes/$level.results"
     fi
+}
+
+# MODEL AND FLOW
+flow_lane() {
+    step flow "reference model" python3 model/test_model.py
+
+    # Tile through placement
+    step flow "tile synthesis" make synth-tile
+    step flow "tile placement" make place-tile
+    step flow "placed tile against the RTL" make eq-tile-placed
+    step flow "reset check, four states" make reset-check-rtl reset-check-netlist reset-check-placed
+    step flow "tile views" make views-tile
+    step flow "floorplan check" make check-floorplan
+
+    # Early sign-off
+    step flow "top synthesis" make synth-top
+    step flow "top against the RTL" make eq-top
+    step flow "tile early sign-off" make early-tile
+    step flow "top early sign-off" make early-top
+}
+
+# LANES
+# Each step's verdict also goes to the terminal as it comes.
+exec 3>&1
+mkdir -p build
+start=$SECONDS
+(level_lane pdec_tile; touch "$lanes/pdec_tile.ended") > "$lanes/pdec_tile.log" 2>&1 &
+tile_pid=$!
+(level_lane pdec_top; touch "$lanes/pdec_top.ended") > "$lanes/pdec_top.log" 2>&1 &
+top_pid=$!
+(flow_lane; touch "$lanes/flow.ended") > "$lanes/flow.log" 2>&1 &
+flow_pid=$!
+
+# A lane that stops before its last step counts as a failure, besides any step that failed in it.
+passed=0
+failed=0
+failures=()
+for lane in flow:$flow_pid pdec_tile:$tile_pid pdec_top:$top_pid; do
+    name=${lane%%:*}
+    wait "${lane#*:}"
+    status=$?
+    echo
+    echo "##### lane $name"
+    cat "$lanes/$name.log"
+    if [[ ! -e $lanes/$name.ended ]]; then
+        failed=$((failed + 1))
+        failures+=("lane $name stopped early (status $status)")
+    fi
+    [[ -e $lanes/$name.results ]] || continue
+    while read -r verdict step_name; do
+        if [[ $verdict == passed ]]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$step_name")
+        fi
+    done < "$lanes/$name.results"
 done
 
-# TILE THROUGH PLACEMENT
-step "tile synthesis" make synth-tile
-step "tile placement" make place-tile
-step "placed tile against the RTL" make eq-tile-placed
-step "reset check, four states" make reset-check-rtl reset-check-netlist reset-check-placed
-step "tile views" make views-tile
-step "floorplan check" make check-floorplan
-
-# EARLY SIGN-OFF
-step "top synthesis" make synth-top
-step "top against the RTL" make eq-top
-step "tile early sign-off" make early-tile
-step "top early sign-off" make early-top
-
 echo
+echo "all lanes ended after $((SECONDS - start)) s"
 if ((failed)); then
-    echo "failed: ${failures[*]}"
+    printf 'failed: %s\n' "${failures[@]}"
 fi
 echo "$passed passed, $failed failed"
 ((failed == 0))
