@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export TMPDIR=/tmp
 
-# Three lanes run side by side: each level's bench then its mutants and coverage, and the model with the
+# Three lanes run side by side: each level's bench with its mutants and coverage, and the model with the
 # flow through placement. Each lane keeps its own log and list of results, printed in order at the end.
 lanes=$(mktemp -d)
 
@@ -28,7 +28,8 @@ step() {
 }
 
 # MUTANTS AND COVERAGE
-# They are judged once every run of the bench passes on the RTL, since a failing run catches every mutant.
+# They run beside the bench but are judged only once every run of the bench passes on the RTL,
+# since a failing run catches every mutant.
 bench_passed() {
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
         "build/signoff/$1/report.json" 2> /dev/null
@@ -36,10 +37,21 @@ bench_passed() {
 
 level_lane() {
     local level=$1
+    local mutants_log=$lanes/$level.mutants.log
+    (
+        started=$SECONDS
+        signoff run signoff/$level.toml --only mutants,coverage --out build/signoff/$level.mutants
+        status=$?
+        echo "(ran beside the bench for $((SECONDS - started)) s)"
+        exit $status
+    ) > "$mutants_log" 2>&1 &
+    local mutants_pid=$!
+
     step $level "$level sources and bench" signoff run signoff/$level.toml --only lock,design,bench
+    wait $mutants_pid
+    local mutants_status=$?
     if bench_passed $level; then
-        step $level "$level mutants and coverage" signoff run signoff/$level.toml --only mutants,coverage \
-            --out build/signoff/$level.mutants
+        step $level "$level mutants and coverage" bash -c 'cat "$1"; exit "$2"' - "$mutants_log" "$mutants_status"
     else
         echo "=== $level mutants and coverage: not judged while the bench fails"
         echo "failed $level mutants and coverage (not judged)" >> "$lanes/$level.results"
