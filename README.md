@@ -37,8 +37,8 @@ Figures come from the runs named in [runs/](runs/README.rst) and the commit in e
 | idle and half-load power | at most 15% and 62% of full load | 14.4% and 59.1% (2.305 and 9.461 of 15.999 mW of standard cells, TT, final netlists of both levels) | `make power`, 11, `56720c4` | met |
 | SRAM enables in idle | low for the whole run | 8 of 8 low for the whole idle run on the final netlists | `make sram-idle`, 11, `56720c4` | met |
 | static IR drop | 3% per rail at 1.25 x full load, shared as tile 0.8% and top 1.6% at full load | at full load tile 0.30%, fed at the M7 crossings; top 0.80% (worst rail) at the 40 um bumps; about 1.4% together at 1.25 x; maps in the integration notes | 11, `56720c4` | met |
-| coverage | 90% of lines and branches | 99.3% and 99.2% at the tile's last count; passed at both levels in CI and in runs 10 and 11 | CI `b232afa`, 11 `56720c4` | met |
-| mutants | 26 of 30, 14 of 20 in control | passed at both levels in runs 10 and 11 and in CI; the tile's one survivor and the top's four are listed under Open | CI `b232afa`, 11 `56720c4` | met, survivors open |
+| coverage | 90% of lines and branches | 99.3% and 99.2% at the tile's last count; passed at both levels in CI and in runs 10 and 11 | CI `5bc6c99`, 11 `56720c4` | met |
+| mutants | 26 of 30, 14 of 20 in control | passed at both levels in runs 10 and 11 and in CI; the tile's one survivor and the top's four are listed under Open | CI `5bc6c99`, 11 `56720c4` | met, survivors open |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of each level | all of them for both levels (`make handoff`, part of `make signoff`) | 11, `56720c4` | met |
 
 ## Using it
@@ -59,6 +59,8 @@ From the repository root, with `build/` pointing at a scratch folder:
 
 The test command is `make test`, which `.ci/run` calls after installing what it needs.
 It runs the model's tests, `signoff run --only lock,design,bench` at both levels, the mutants and coverage once the bench passes, the tile through global placement, equivalence of that placed netlist with the RTL, the four-state reset check, `signoff run --early` at both levels and the floorplan check.
+These run in three lanes side by side: each level's bench with its mutants and coverage beside it (judged only once the bench passes), and the model with the flow.
+On a fresh clone of `5bc6c99` with an empty HOME, `.ci/run` passed all 15 steps in 19 min 19 s, against 36 to 38 minutes with the steps in series.
 
 ## Where things are
 
