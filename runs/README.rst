@@ -31,6 +31,8 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 11    top sign-off, release bars    57b0256   +82.7         0         +4.8   none hard 0      7,904 final   ``r11_release.rst``
 11    tile make signoff, clean      56720c4   +37.8         0         +9.9   1 track   0      3,705 placed  ``r11_release.rst``
 11    top make signoff, clean       56720c4   +82.7         0         +4.8   none hard 0      7,904 final   ``r11_release.rst``
+12    tile make release, clean      bf1d827   +37.8         0         +9.9   1 track   0      3,705 placed  ``r12_clean_release.rst``
+12    top make release, clean       bf1d827   +82.7         0         +4.8   none hard 0      7,904 final   ``r12_clean_release.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.

@@ -7,11 +7,11 @@ The block is eight hardened tiles (`pdec_tile`) and a top (`pdec_top`) in ASAP7 
 
 ![placed top: eight tiles in two mirrored columns with their SRAMs in the spine](doc/pdec_top.png)
 
-Both levels pass sign-off in a whole `make signoff` run from a clean checkout of commit `56720c4` (run 11), as in that of `57b0256` (run 10): the tile (`pdec_tile`, `SIGNOFF PASS`, 27 checks) and the top (`pdec_top`, `SIGNOFF PASS`, 30 checks), from the full-size RTL at window depth 3, each with its final database, netlist, GDS, abstract, timing views and SPEF (the top's GDS merges the tile's).
+Both levels pass sign-off with sign-off's release bars in a whole `make release` run from a clean checkout of commit `bf1d827` (run 12): the tile (`pdec_tile`, `SIGNOFF PASS`, 27 checks) and the top (`pdec_top`, `SIGNOFF PASS`, 30 checks), from the full-size RTL at window depth 3, each with its final database, netlist, GDS, abstract, timing views and SPEF (the top's GDS merges the tile's).
 The project's own checks pass in the same run: scan shift at both levels, flat timing at SS and FF in both modes, the clock tree over both levels at SS and FF, the four-state reset check, SRAM enables in idle, clock gating, the SLVT share, utilization and the power ratios.
-Both levels also pass with sign-off's release bars (`signoff run --release`, run 11, on the build of `57b0256`).
-The final DEFs of runs 9, 10 and 11 are the same byte for byte, and every figure below is the same in each.
-Since `57b0256` the clock-tree check also holds the stream port registers to the mean arrival specified for SS and FF (`56720c4`), and `make release` runs `make signoff` with the release bars (`b232afa`); the rest are documents.
+`make signoff` without the release bars passed in the same way on clean checkouts of `57b0256` (run 10) and `56720c4` (run 11).
+The final DEFs of runs 9 to 12 are the same byte for byte, and every figure below is the same in each.
+Since `56720c4` only `make release` (`b232afa`), `make test`, now in three lanes side by side (`5bc6c99`), and documents have changed.
 `make handoff` collects the views of each level, and the [integration notes](doc/integration.rst) give the clock, port, reset, test and power figures for chip integration.
 The RTL is frozen at commit `aa9ee6b` (see the specification's section on the RTL freeze).
 
@@ -21,25 +21,25 @@ Figures come from the runs named in [runs/](runs/README.rst) and the commit in e
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (`make signoff`, clean checkout), and again with the release bars | 10 `57b0256`, 11 `56720c4`; release bars 11 on `57b0256` | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff`, clean checkout), and again with the release bars | 10 `57b0256`, 11 `56720c4`; release bars 11 on `57b0256` | met |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met | tile +37.8 ps; top +82.7 ps (tile by its views); flat over both levels with both SPEFs +29.1 ps | 11, `56720c4` | met |
-| hold at SS and FF, 8 ps | met | tile +9.9 ps at FF; top +4.8 ps; flat at FF +5.2 ps | 11, `56720c4` | met |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, with the release bars (`make release`, clean checkout) | 12 `bf1d827`; without the bars 10 `57b0256`, 11 `56720c4` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars (`make release`, clean checkout) | 12 `bf1d827`; without the bars 10 `57b0256`, 11 `56720c4` | met |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps | met | tile +37.8 ps; top +82.7 ps (tile by its views); flat over both levels with both SPEFs +29.1 ps | 12, `bf1d827` | met |
+| hold at SS and FF, 8 ps | met | tile +9.9 ps at FF; top +4.8 ps; flat at FF +5.2 ps | 12, `bf1d827` | met |
 | tile cells | about 24,000 | 23,178 at D = 3 | 3, `85aff86` | met |
 | top cells | about 14,000 | 32,440 at synthesis | 7, `aa9ee6b` | over the estimate, under the 42,000 that synthesis may hold |
-| patch-round time | at most 48 cycles | 41 (`FIGURE patch_cycles`, `+test=full`) | 11, `56720c4` | met |
-| insertion delay, corner to any flop | under 600 ps, with a mean of 500 +-50 ps at SS and 320 +-40 ps at FF for the neighbours to match | 515.9 ps latest, mean 484.2 ps at SS; 340.4 ps latest, mean 315.2 ps at FF; stream port registers' means 462.9 and 460.7 ps at SS, 302.9 and 304.0 ps at FF (`make clock-tree`, flat, sign-off's parasitics of both levels) | 11, `56720c4` | met |
-| skew across both levels | under 100 ps | 72.2 ps at SS and 55.8 ps at FF over 35,868 flops (`make clock-tree`); SRAM clock pins 406 to 545 ps at SS, reported apart | 11, `56720c4` | met |
+| patch-round time | at most 48 cycles | 41 (`FIGURE patch_cycles`, `+test=full`) | 12, `bf1d827` | met |
+| insertion delay, corner to any flop | under 600 ps, with a mean of 500 +-50 ps at SS and 320 +-40 ps at FF for the neighbours to match | 515.9 ps latest, mean 484.2 ps at SS; 340.4 ps latest, mean 315.2 ps at FF; stream port registers' means 462.9 and 460.7 ps at SS, 302.9 and 304.0 ps at FF (`make clock-tree`, flat, sign-off's parasitics of both levels) | 12, `bf1d827` | met |
+| skew across both levels | under 100 ps | 72.2 ps at SS and 55.8 ps at FF over 35,868 flops (`make clock-tree`); SRAM clock pins 406 to 545 ps at SS, reported apart | 12, `bf1d827` | met |
 | tile outline | 1:1.2 at 58%, pins on the spine edge, M1 to M6 | 67.58 x 81.27 um, 57.9%, 709 pins on the east edge, M2 to M6 used | 4 | met |
 | top channels and layers | at most 10 um, M1 to M7 | 8.78 um; routed on M2 to M7 | 7 | met |
-| SLVT share | at most 25% | tile 7.6%, top 8.2% (final DEFs) | `make vt`, 11, `56720c4` | met |
-| flops behind clock gates | at least 95%, a top gate per tile | 99.3% of 36,000 flops over both levels, 8 of 8 tiles behind their own top gate | `make gating`, 11, `56720c4` | met |
-| idle and half-load power | at most 15% and 62% of full load | 14.4% and 59.1% (2.305 and 9.461 of 15.999 mW of standard cells, TT, final netlists of both levels) | `make power`, 11, `56720c4` | met |
-| SRAM enables in idle | low for the whole run | 8 of 8 low for the whole idle run on the final netlists | `make sram-idle`, 11, `56720c4` | met |
-| static IR drop | 3% per rail at 1.25 x full load, shared as tile 0.8% and top 1.6% at full load | at full load tile 0.30%, fed at the M7 crossings; top 0.80% (worst rail) at the 40 um bumps; about 1.4% together at 1.25 x; maps in the integration notes | 11, `56720c4` | met |
-| coverage | 90% of lines and branches | 99.3% and 99.2% at the tile's last count; passed at both levels in CI and in runs 10 and 11 | CI `5bc6c99`, 11 `56720c4` | met |
-| mutants | 26 of 30, 14 of 20 in control | passed at both levels in runs 10 and 11 and in CI; the tile's one survivor and the top's four are listed under Open | CI `5bc6c99`, 11 `56720c4` | met, survivors open |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of each level | all of them for both levels (`make handoff`, part of `make signoff`) | 11, `56720c4` | met |
+| SLVT share | at most 25% | tile 7.6%, top 8.2% (final DEFs) | `make vt`, 12, `bf1d827` | met |
+| flops behind clock gates | at least 95%, a top gate per tile | 99.3% of 36,000 flops over both levels, 8 of 8 tiles behind their own top gate | `make gating`, 12, `bf1d827` | met |
+| idle and half-load power | at most 15% and 62% of full load | 14.4% and 59.1% (2.305 and 9.461 of 15.999 mW of standard cells, TT, final netlists of both levels) | `make power`, 12, `bf1d827` | met |
+| SRAM enables in idle | low for the whole run | 8 of 8 low for the whole idle run on the final netlists | `make sram-idle`, 12, `bf1d827` | met |
+| static IR drop | 3% per rail at 1.25 x full load, shared as tile 0.8% and top 1.6% at full load | at full load tile 0.30%, fed at the M7 crossings; top 0.80% (worst rail) at the 40 um bumps; about 1.4% together at 1.25 x; maps in the integration notes | 12, `bf1d827` | met |
+| coverage | 90% of lines and branches | tile 98.8% of lines and 99.2% of branches, top 99.3% and 99.0% | CI `5bc6c99`, 12 `bf1d827` | met |
+| mutants | 26 of 30, 14 of 20 in control | tile 100% caught, 95% in control; top 90%, 95% in control; the tile's one survivor and the top's four are listed under Open | CI `5bc6c99`, 12 `bf1d827` | met, survivors open |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of each level | all of them for both levels (`make handoff`, part of `make signoff`) | 12, `bf1d827` | met |
 
 ## Using it
 
