@@ -476,6 +476,9 @@ The top's width is two tiles, two 16 um strips for the ``sram_port`` logic, two 
 Its height is four tiles with three channels of 8.78 um, a south band of 30.24 um for the ingress, egress and APB logic beside their pins, and the margins, 390.42 um in all.
 The SRAMs (46.8 um tall) are centred on their tiles.
 
+Both outlines are now bounds: sign-off's goals hold the tile's die to at most 5,500 um2 (67.58 x 81.27 = 5,492 um2) and the top's to at most 110,300 um2 (282.42 x 390.42 = 110,262 um2).
+A change that grows either outline must first change this derivation.
+
 The farthest tile clock pin (tile 7, at the north end of the east column) lies about 550 um of Manhattan wire from the southwest corner, or some 260 ps at the best repeated rate at SS.
 That leaves about 140 ps of the top's 400 ps for the root gates and the branches.
 

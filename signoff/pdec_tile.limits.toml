@@ -20,3 +20,8 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline of the frozen netlist's cells at 58% starting utilization, 1:1.2, with the rail margins
+[[goal]]
+figure = "die_area_um2"
+max = 5500

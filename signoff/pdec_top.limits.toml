@@ -62,3 +62,8 @@ macro_mw.fakeram7_64x256 = 3.0
 [[goal]]
 figure = "bench_patch_cycles"
 max = 48
+
+# Outline of eight tiles, their SRAMs and sram_port strips, the spine and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 110300
