@@ -95,13 +95,17 @@ Test
 The modes are ``func`` and ``scan_shift`` (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns).
 There are 18 chains on ``scan_in[17:0]`` and ``scan_out[17:0]``.
 
-========== ============= ===================================
+========== ============= ==========================================================================
 chains     length        flops
-========== ============= ===================================
-0 to 15    1,736 each    tile ``t`` chain ``c`` at ``2*t + c``
-16         8,088         the top's ``clk`` flops
+========== ============= ==========================================================================
+0 to 15    2,110 each    374 of the top's ``clk`` flops, then tile ``t`` chain ``c`` (1,736), at ``2*t + c``
+16         2,104         the rest of the top's ``clk`` flops
 17         129           the top's ``pclk`` flops
-========== ============= ===================================
+========== ============= ==========================================================================
+
+The ``clk`` chains lie within 0.1% of their mean of 2,109.6 flops, so a pattern takes 2,110 shift cycles (8,088 before the tile chains took their segments).
+Each segment is the top's flops nearest the tile's scan input, in the strip and on the spine beside the tile, and its last flop drives the tile's ``scan_in`` pin.
+That hop is timed in both modes through the tile's timing view, and hold repair covers it like any other path, so no lock-up latch is placed.
 
 The scan flops have only an inverted output, so every chain inverts at each flop.
 The two reset synchronizers' flops and the port handshake flops are on no chain.

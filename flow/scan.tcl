@@ -251,6 +251,40 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [dict size $first_stage] synchronizer first stages, [dict size $follower] paired"
 
+# TILE SEGMENTS
+# A tile chain at the top is led by a segment of the top's flops nearest the
+# tile's scan input, so that the clk chains come out about equally long.
+set segment_domain ""
+set segment_flops 0
+if {[info exists scan_tile_segment($design)]} {
+  lassign $scan_tile_segment($design) segment_domain segment_flops
+}
+set anchors {}
+if {$segment_flops > 0} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm "scan_in\[0\]"] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![string match {scan_in*} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set bterms [expr {$net eq "NULL" ? {} : [$net getBTerms]}]
+      if {[llength $bterms] != 1 || ![regexp {^scan_in\[(\d+)\]$} [[lindex $bterms 0] getName] -> index]} {
+        error "[$inst getName] [[$iterm getMTerm] getName] is not on a scan_in port"
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "[$inst getName] [[$iterm getMTerm] getName] has no location"
+      }
+      lappend anchors [list $index $iterm $x $y]
+    }
+  }
+  set anchors [lsort -integer -index 0 $anchors]
+  puts "scan: [llength $anchors] tile chains led by $segment_flops $segment_domain flops each"
+}
+
 # STITCH
 foreach {index domain} $scan_chains($design) {
   dict lappend chains_of $domain $index
@@ -281,6 +315,94 @@ dict for {domain indices} $chains_of {
     lappend units [list $members $band $key]
   }
   set units [lsort -integer -index 1 [lsort -integer -index 2 $units]]
+
+  # Each segment in turn takes its nearest free flop until all are full.
+  # Synchronizer stages stay on the top's own chains.
+  if {$domain eq $segment_domain && [llength $anchors] > 0} {
+    set free {}
+    foreach unit $units {
+      set members [lindex $unit 0]
+      if {[llength $members] == 1 && ![dict exists $first_stage [[lindex $members 0] getName]]} {
+        lassign [[lindex $members 0] getLocation] x y
+        lappend free [list [lindex $members 0] $x $y]
+      }
+    }
+    set nearest {}
+    set filled {}
+    foreach anchor $anchors {
+      lassign $anchor index iterm ax ay
+      set ranked {}
+      foreach candidate $free {
+        lassign $candidate inst x y
+        lappend ranked [list $inst [expr {abs($x - $ax) + abs($y - $ay)}]]
+      }
+      lappend nearest [lsort -integer -index 1 $ranked]
+      lappend filled {}
+    }
+    set taken [dict create]
+    set position [lrepeat [llength $anchors] 0]
+    set growing 1
+    while {$growing} {
+      set growing 0
+      for {set slot 0} {$slot < [llength $anchors]} {incr slot} {
+        if {[llength [lindex $filled $slot]] >= $segment_flops} {
+          continue
+        }
+        set ranked [lindex $nearest $slot]
+        set at [lindex $position $slot]
+        while {$at < [llength $ranked] && [dict exists $taken [lindex $ranked $at 0]]} {
+          incr at
+        }
+        if {$at == [llength $ranked]} {
+          error "too few $domain flops for the tile segments"
+        }
+        set inst [lindex $ranked $at 0]
+        dict set taken $inst $slot
+        lset filled $slot end+1 $inst
+        lset position $slot [expr {$at + 1}]
+        set growing 1
+      }
+    }
+
+    # Each segment is walked back from the tile pin, nearest flop first, and
+    # shifts toward it.
+    for {set slot 0} {$slot < [llength $anchors]} {incr slot} {
+      lassign [lindex $anchors $slot] index iterm x y
+      set left [lindex $filled $slot]
+      set order {}
+      while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        set at 0
+        foreach inst $left {
+          lassign [$inst getLocation] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $at
+            set best_distance $distance
+          }
+          incr at
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        set order [linsert $order 0 $inst]
+        lassign [$inst getLocation] x y
+      }
+
+      set previous [port_net "scan_in\[$index\]"]
+      $iterm disconnect
+      foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+      }
+      $iterm connect $previous
+      puts "scan: chain $index on $domain, [llength $order] flops ahead of [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      incr stitched [llength $order]
+    }
+    set units [lmap unit $units {
+      expr {[dict exists $taken [lindex $unit 0 0]] ? [continue] : $unit}
+    }]
+  }
 
   set count [llength $indices]
   set total [llength $units]

@@ -41,6 +41,7 @@ set tile_m6_pitch 5.4
 set scan_swaps {DFFHQNx SDFHx DFFLQNx SDFLx}     ;# plain flop and its scan twin, by name prefix
 set scan_chains(pdec_tile) {0 clk 1 clk}
 set scan_chains(pdec_top) {16 clk 17 pclk}
+set scan_tile_segment(pdec_top) {clk 374} ;# top flops ahead of each tile chain, for 17 clk chains of 2,104 to 2,110
 set scan_band 5.4                      ;# height of one serpentine row
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R

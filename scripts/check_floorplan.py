@@ -323,6 +323,29 @@ def trace_chain(netlist, index):
             raise CheckError(f"chain {index} ends at {flop}, whose QN is open")
 
 
+def trace_segment(netlist, index, tiles):
+    """The top's flops from scan_in[index] to the tile scan input that they lead to."""
+    net = netlist.port_net(f"scan_in[{index}]")
+    if net is None:
+        raise CheckError(f"scan_in[{index}] drives nothing")
+    segment = []
+    while True:
+        pins = netlist.reaches(net, tiles, "scan_in")
+        inputs, _reached = netlist.following(net, "")
+        if pins and not inputs and len(pins) == 1:
+            return segment, pins[0]
+        if len(inputs) != 1 or pins:
+            raise CheckError(f"chain {index} forks or breaks after {len(segment)} top flops "
+                             f"({len(inputs)} scan inputs and {len(pins)} tile pins on {net})")
+        flop = inputs[0]
+        if flop in segment:
+            raise CheckError(f"chain {index} loops at {flop}")
+        segment.append(flop)
+        net = netlist.net_of.get((flop, "QN"))
+        if net is None:
+            raise CheckError(f"chain {index} ends at {flop}, whose QN is open")
+
+
 # REPORT
 class Report:
     def __init__(self):
@@ -364,10 +387,11 @@ def check_scan(report, design, library, settings, level):
                          f"{len(chain)} flops from scan_in[{index}] to scan_out[{index}], clocks {sorted(map(str, domains))}")
             on_chains.update(chain)
         report.guard(f"scan chain {index}", one)
-    missing = flops - on_chains
-    report.check("scan complete", not missing, f"{len(on_chains)} of {len(flops)} scan flops on a chain" +
-                 (f", missing {sorted(missing)[:3]}" if missing else ""))
-    return netlist
+    if level == "tile":
+        missing = flops - on_chains
+        report.check("scan complete", not missing, f"{len(on_chains)} of {len(flops)} scan flops on a chain" +
+                     (f", missing {sorted(missing)[:3]}" if missing else ""))
+    return netlist, on_chains
 
 
 # TILE
@@ -538,13 +562,31 @@ def check_top(report, design, library, settings):
             if layer_index(library, shape[0]) > layer_index(library, TOP_TOP_LAYER)]
     report.check("pin layers", not high, f"{len(high)} ports above {TOP_TOP_LAYER}")
 
-    netlist = check_scan(report, design, library, settings, "top")
+    netlist, on_chains = check_scan(report, design, library, settings, "top")
     chains = setting(settings, "scan_chains(pdec_top)").split()[0::2]
+    domain, length = setting(settings, "scan_tile_segment(pdec_top)").split()
     tile_chains = [index for index in range(TILE_COUNT * TILE_CHAINS) if str(index) not in chains]
     passed = 0
     for index in tile_chains:
-        passed += bool(netlist.reaches(netlist.port_net(f"scan_in[{index}]"), set(tiles), "scan_in"))
+        def one(index=index):
+            segment, pin = trace_segment(netlist, index, set(tiles))
+            domains = {netlist.clock_domain(netlist.net_of.get((flop, "CLK"))) for flop in segment}
+            tile, bit = pin[0], int(re.search(r"\[(\d+)\]", pin[1]).group(1))
+            at = int(re.search(r"(\d+)", tile).group(1)) * TILE_CHAINS + bit
+            good = len(segment) == int(length) and domains == {domain} and at == index
+            report.check(f"tile chain {index}", good, f"{len(segment)} flops on {sorted(map(str, domains))} "
+                         f"from scan_in[{index}] to {tile} {pin[1]}, set {length} on {domain}")
+            on_chains.update(segment)
+            return good
+        try:
+            passed += one()
+        except CheckError as error:
+            report.check(f"tile chain {index}", False, str(error))
     report.check("tile chains", passed == len(tile_chains), f"{passed} of {len(tile_chains)} scan inputs reach a tile")
+    flops = {name for name in cells(design, library) if netlist.master(name).startswith("SDF")}
+    missing = flops - on_chains
+    report.check("scan complete with tiles", not missing, f"{len(on_chains)} of {len(flops)} scan flops on a chain" +
+                 (f", missing {sorted(missing)[:3]}" if missing else ""))
 
 
 def main():

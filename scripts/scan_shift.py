@@ -26,6 +26,7 @@ UNCHAINED = re.compile(r"DFFASRHQN\w*_ASAP7")
 # SHIFT
 PATTERN_BITS = 256
 HALF_PERIOD_NS = 5.0
+BALANCE = 0.10
 HELD = {"scan_en": 1, "test_mode": 1}
 TILE_INSTANCE = re.compile(r"slice\[(\d+)\]\.tile$")
 
@@ -339,7 +340,7 @@ class Structure:
 
     def trace(self, index):
         """The chain ending on scan_out[index], walked back to the port it starts from."""
-        net, flops, parts, inverting, seen = f"scan_out[{index}]", [], [], 0, set()
+        net, flops, parts, inverting, seen, after = f"scan_out[{index}]", [], [], 0, set(), None
         while True:
             if net in seen:
                 raise ShiftError(f"chain {index} loops at {net}")
@@ -350,7 +351,8 @@ class Structure:
             name, pin, bit = source
             if name == "port":
                 return {"start": pin, "flops": flops[::-1], "parts": parts[::-1], "inverting": inverting,
-                        "length": len(flops) + sum(self.blocks[self.cell(block)][chain]["length"] for block, chain in parts)}
+                        "after": after, "length": len(flops) + sum(self.blocks[self.cell(block)][chain]["length"]
+                                                                   for block, chain in parts)}
             cell = self.cell(name)
             if BUFFER.match(cell):
                 net = self.pin(name, "A")
@@ -362,6 +364,8 @@ class Structure:
                 inverting ^= pin == "QN"
                 net = self.pin(name, "SI")
             elif cell in self.blocks and pin == "scan_out":
+                if after is None:
+                    after = len(flops)
                 parts.append((name, bit))
                 inverting ^= self.blocks[cell][bit]["inverting"]
                 net = self.pin(name, "scan_in", bit)
@@ -400,9 +404,10 @@ def check_structure(structure, own_chains, tile_chains, problems):
             continue
         if chain["start"] != f"scan_in[{index}]":
             problems.append(f"chain {index} starts at {chain['start']}")
-        if chain["parts"] != [(block, block_chain)] or chain["flops"]:
-            problems.append(f"chain {index} should pass {block} chain {block_chain} alone, and passes "
-                            f"{chain['parts']} and {len(chain['flops'])} top flops")
+        if chain["parts"] != [(block, block_chain)] or chain["after"]:
+            problems.append(f"chain {index} should end on {block} chain {block_chain}, and passes "
+                            f"{chain['parts']} with {chain['after']} top flops after it")
+        chain["domain"] = structure.blocks[structure.cell(block)][block_chain].get("domain")
         chains[index] = chain
 
     # COVERAGE
@@ -426,6 +431,20 @@ def check_structure(structure, own_chains, tile_chains, problems):
     for fault, names in faults.items():
         problems.append(f"{module.name}: {len(names)} flops {fault} ({names[0]} among them)")
     unchained = sum(1 for cell, _pins in module.instances.values() if UNCHAINED.match(cell))
+
+    # BALANCE
+    # Shift time goes by the longest chain, so each clock's chains must lie within BALANCE of their mean.
+    by_domain = {}
+    for index, chain in chains.items():
+        by_domain.setdefault(chain.get("domain"), []).append((chain["length"], index))
+    for domain, lengths in sorted(by_domain.items(), key=lambda item: str(item[0])):
+        mean = sum(length for length, _index in lengths) / len(lengths)
+        longest, index = max(lengths)
+        print(f"{module.name}: {len(lengths)} chains on {domain}, longest {longest} (chain {index}), "
+              f"mean {mean:.1f}, {100 * (longest / mean - 1):.1f}% over")
+        if longest > (1 + BALANCE) * mean:
+            problems.append(f"{module.name}: chain {index} on {domain} has {longest} flops, "
+                            f"over {100 * BALANCE:.0f}% above the mean of {mean:.1f}")
     return chains, {domain: len(names) for domain, names in domains.items()}, unchained
 
 

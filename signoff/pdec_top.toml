@@ -26,10 +26,10 @@ lib = { slow = "build/layout/pdec_tile/pdec_tile_slow.lib", typical = "build/lay
 report = "build/signoff/pdec_tile/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "pdec_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties the top's own scan outputs low"
+reason = "the chains are stitched after placement, the RTL ties the top's own scan outputs low, and a segment of the top's flops leads each tile chain"
 
 [[crossing]]
 scheme = "reset"
