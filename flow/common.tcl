@@ -123,6 +123,19 @@ proc unbuffered_inputs {} {
   return $found
 }
 
+# Every input gets a held buffer of its own, and repair may rebuild the logic
+# behind a buffer that placement gave it, so this runs again after each repair.
+proc buffer_inputs {stage} {
+  set unbuffered [unbuffered_inputs]
+  foreach port $unbuffered {
+    set name [string map {[ _ ] {}} [get_name $port]]
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $::input_buffer \
+      -buffer_name ${name}_input -net_name ${name}_input]
+    set_dont_touch $buffer
+  }
+  puts "top $stage: [llength $unbuffered] inputs buffered"
+}
+
 # The via arrays from the M1 rails end 2 nm past their outer cuts on M2, and
 # a signal via diagonally beside such a cut then needs 30 nm where the kit's
 # deck allows 27 against a cut with a 5 nm end-cap (V1.S.3). Each array gets a

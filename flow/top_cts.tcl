@@ -236,14 +236,7 @@ while {[llength $nets]} {
 puts "top cts: $resized scan_en buffers made stronger"
 
 # INPUT BUFFERS
-set unbuffered [unbuffered_inputs]
-foreach port $unbuffered {
-  set name [string map {[ _ ] {}} [get_name $port]]
-  set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $input_buffer \
-    -buffer_name ${name}_input -net_name ${name}_input]
-  set_dont_touch $buffer
-}
-puts "top cts: [llength $unbuffered] inputs buffered"
+buffer_inputs cts
 
 # TEST MODE
 # Case analysis holds test_mode, so repair gives its tree no slew, and the
@@ -289,7 +282,8 @@ puts "top cts: test_mode chained through $index buffers up the spine"
 # ROOT DELAY
 # The tree is held to the insertion that the neighbours on the same root
 # match, so buffers go in at the clock pin until the top flops' mean reaches
-# it.
+# it. Routed arrivals come out 25 to 30 ps under this placement estimate,
+# so the estimate is taken up to the target itself.
 estimate_parasitics -placement
 report_top_clock cts clk
 set root_port [get_ports clk]
@@ -297,7 +291,7 @@ set root_location [list [expr {$top_margin + 1.0}] [expr {$top_margin + 1.0}]]
 set root_buffers 0
 without_derates {
   set flops [top_flop_arrivals clk]
-  while {$root_buffers < 12 && [tcl::mathop::+ {*}$flops] / [llength $flops] < $top_clock_target - $top_clock_tolerance / 2} {
+  while {$root_buffers < 12 && [tcl::mathop::+ {*}$flops] / [llength $flops] < $top_clock_target} {
     insert_buffer -net [get_nets -of_objects $root_port] -buffer_cell $top_delay_buffer -location $root_location \
       -buffer_name clk_delay -net_name clk_delay
     estimate_parasitics -placement
@@ -341,6 +335,7 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -setup_margin $top_setup_margin -hold_margin $top_hold_margin
 unset_dont_touch $tree_cells
 puts "top cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+buffer_inputs "cts repaired"
 report_sram_strips "cts hold"
 detailed_placement
 check_placement -verbose

@@ -27,6 +27,7 @@ set tree_cells [clock_tree_cells]
 set_dont_touch $tree_cells
 repair_timing -setup_margin $top_setup_margin -hold_margin $top_hold_margin
 unset_dont_touch $tree_cells
+buffer_inputs "global route"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/top_congestion_repair.rpt
