@@ -414,6 +414,8 @@ reset       minimum length     reason
 
 The modes are ``func`` (functional, BIST included) and ``scan_shift`` (``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns).
 The tile has two scan chains and the top sixteen tile chains plus one for its ``clk`` flops and one for its ``pclk`` flops, on ``scan_in[17:0]`` and ``scan_out[17:0]``.
+Shift time goes by the longest chain, so the chains of each clock must lie within 10% of their mean length.
+Each tile chain is therefore led at the top by a segment of the top's ``clk`` flops nearest the tile's scan input, of (8,088 + 16 x 1,736) / 17 - 1,736 = 374 flops, and chain 16 takes the rest (2,104).
 Reset synchronizers and the port handshake flops are not on a chain.
 
 Floorplan and clocking
@@ -481,6 +483,61 @@ A change that grows either outline must first change this derivation.
 
 The farthest tile clock pin (tile 7, at the north end of the east column) lies about 550 um of Manhattan wire from the southwest corner, or some 260 ps at the best repeated rate at SS.
 That leaves about 140 ps of the top's 400 ps for the root gates and the branches.
+
+Cells added by layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The top has 32,440 cells at synthesis and 52,403 in its final layout, leaving out fill, decap and tap cells, the tiles and the SRAMs.
+Layout adds 20,946 cells and removes 999 of the synthesized ones, mostly buffers that the timing-driven placement takes out before it buffers again.
+``make layout-cells`` counts them from the stage databases, by the stage where each cell first appears, its name and its master.
+Nearly all of them are repeaters on wires that the data flow needs: the ingress word along the spine, the tiles' SRAM and result pins, the clock tree and the hold paths.
+The tile's outputs are weak drivers in its slow view (about 6.6 ps/fF), so most tile pins get a buffer even where the wire is short.
+No slew, capacitance or fanout limit is tighter than the kit's Liberty.
+
+The table compares the layout of run 12 with the one whose chains are balanced (the figures come from the first layout of the balanced chains and are the ones that run 13 rebuilt).
+The old chain 16 ran its 8,088 flops in a serpentine over the whole die, and the tile chains' scan inputs came straight from the south pins, up to 307 um away.
+Placement pulled flops along those nets, and setup repair then spent 3,500 more cells.
+
+=============================================== ======== ======== ================ ============================================
+class                                           run 12   balanced stage            cause
+=============================================== ======== ======== ================ ============================================
+buffering within timing-driven placement        13,188   14,246   placement        the placement's own repair passes
+setup repair                                    5,485    1,948    placement, tree  long paths after placement and after the tree
+hold repair                                     2,869    1,919    tree, route      mostly ingress paths and the strips' SRAM pins
+clock tree                                      2,318    1,815    tree             tree builder, root and tile delay buffers
+scan enable tree and scan outputs               916      896      scan, placement  421 built by the scan stage, rebuilt at placement
+tie cells                                       105      105      placement        ties split per load
+port buffers                                    80       4        tree             inputs that placement left without a buffer
+slew, load, fanout and long-wire repair         8        9        placement        design-rule repair after placement
+test mode chain                                 4        4        tree             one buffer per row of tiles
+total added                                     24,973   20,946
+removed from synthesis                          1,215    999
+final cells                                     56,198   52,403
+=============================================== ======== ======== ================ ============================================
+
+The repeaters of the balanced layout are charged below to the net from which their tree hangs, traced back through the added repeaters to the original driver.
+
+=================================================== ========== ====== ================================================
+net kind                                            repeaters  nets   main classes
+=================================================== ========== ====== ================================================
+other nets within a unit                            4,367      3,021  placement 2,892, hold 1,415
+SRAM pins in the strips                             3,812      3,423  placement 3,365, setup 370
+tile result buses to the egress                     3,135      1,167  placement 2,700, setup 435
+ingress word along the spine to the write buffers   2,955      380    placement 2,919
+clock nets                                          1,815      1,238  clock tree
+other nets between units                            1,130      635    placement 679, hold 387
+nets of over 32 loads (resets, scheduler)           783        110    placement 780
+scan enable                                         782        1      scan enable tree
+other nets from the tile pins                       583        261    placement 461, scan outputs 106
+nets into the tile pins                             488        289    placement 450
+=================================================== ========== ====== ================================================
+
+Two settings add cells that the wires alone would not need, and neither is changed for now.
+The timing-driven placement keeps the buffers of its repair passes from an unsettled placement (+30% area in its log), but with them off a trial still needed about 16,200 buffers and left one path 426 ps short after legalization.
+It also takes the scan enable tree apart and rebuilds it with about 900 cells where 421 were planned, and holding the tree saved about 400 cells but gave a clock skew of 91 and 107 ps in two full trials, against the limit of 100 ps.
+
+The plan counted about 206,000 instances for the whole block.
+The final count is 8 x 26,462 + 52,403 = 264,099, and this is the planned size from here on.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
