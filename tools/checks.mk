@@ -70,3 +70,12 @@ clock-tree:
 	    [ $$result -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
+
+# LAYOUT CELLS
+# The top's added cells by class, unit and net kind, from its stage databases.
+.PHONY: layout-cells
+layout-cells:
+	@mkdir -p $(CHECK_DIR)
+	@LAYOUT_DIR=$(TOP_LAYOUT) CELLS_REPORT=$(CHECK_DIR)/layout_cells.tsv $(CHECK_PNR) scripts/layout_cells.tcl \
+	    > $(CHECK_DIR)/layout_cells.log 2>&1 || { tail -5 $(CHECK_DIR)/layout_cells.log; echo "FAIL layout-cells: log in $(CHECK_DIR)/layout_cells.log"; exit 1; }
+	@grep -v "^read \|generated-by" $(CHECK_DIR)/layout_cells.log
