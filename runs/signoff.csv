@@ -17,16 +17,16 @@ pdec_tile,wire_length_um,168231
 pdec_top,bench_load_end_ns,5454
 pdec_top,bench_load_start_ns,454
 pdec_top,bench_patch_cycles,41
-pdec_top,cell_area_um2,7904.27
+pdec_top,cell_area_um2,7701.01
 pdec_top,core_area_um2,104524
 pdec_top,die_area_um2,110262
 pdec_top,excepted_endpoints,328
 pdec_top,exceptions,11
-pdec_top,hold_slack_ns,0.004826
+pdec_top,hold_slack_ns,0.006868
 pdec_top,max_delays_ns,1
 pdec_top,period_ns,1
-pdec_top,power_mw,46.9205
-pdec_top,setup_slack_ns,0.082704
+pdec_top,power_mw,46.9045
+pdec_top,setup_slack_ns,0.06311
 pdec_top,synth_cells,32440
 pdec_top,timed_endpoints,44584
-pdec_top,wire_length_um,1.06935e+06
+pdec_top,wire_length_um,994046
