@@ -47,6 +47,7 @@
       "+test=errors",
       "+test=local",
       "+test=bist",
+      "+test=bist_fail +sram_fault=4:stuck0:17:200,5:stuck1:40:3,6:alias:50:9,7:couple:12:250:44:7",
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",

@@ -110,6 +110,7 @@ That hop is timed in both modes through the tile's timing view, and hold repair 
 The scan flops have only an inverted output, so every chain inverts at each flop.
 The two reset synchronizers' flops and the port handshake flops are on no chain.
 The memory BIST is started and read over APB, and it passes on the final netlist in simulation.
+A BIST that finds a faulty SRAM sets that SRAM's fail flag in BIST_STATUS, and software must then disable every patch of that tile before more traffic.
 
 Power
 -----

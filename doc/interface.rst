@@ -39,7 +39,7 @@ port                dir   width  function
 ``scan_out``        out   18     chain outputs
 =================== ===== ====== ===========================================================
 
-Chains 0 to 15 are tile ``t`` chain ``c`` at index ``2*t + c``, chain 16 holds the top's ``clk`` flops and chain 17 its ``pclk`` flops.
+Chains 0 to 15 are a segment of 374 of the top's ``clk`` flops followed by tile ``t`` chain ``c``, at index ``2*t + c``, chain 16 holds the rest of the top's ``clk`` flops and chain 17 its ``pclk`` flops.
 In the RTL the top's own chain outputs are tied low, and chains are stitched after placement.
 
 AXI4-Stream rules
@@ -86,8 +86,8 @@ address     name           access reset        function
 0x208       GAPS           RO     0            beats accepted after a gap in the round numbers
 =========== ============== ====== ============ ===================================================================
 
-BIST_STATUS done and pass stay until the next start.
-Pass is done with no fail flag set.
+BIST_STATUS done, pass and the fail flags stay until the next start, which clears them.
+Pass is done with no fail flag set, and fail flag ``t`` is that of the SRAM of tile ``t``.
 
 Tile ports
 ----------
@@ -147,6 +147,7 @@ APB access while a previous one crosses               APB3 allows one access at 
 APB write to PATCH_EN while beats flow                beats decided before the core serves the write use the old enables, later ones the new
 patch disabled while its job is queued or in flight   the job runs and its result is sent, then the drains run
 BIST start during traffic                             ingress stalls, the drains run, queues and tiles empty, then BIST runs; afterwards no patch holds rounds, and the enables are kept
+BIST that finds a faulty SRAM                         done with pass low and that SRAM's fail flag, no patch holds rounds and the enables are kept, and beats for its tile are still accepted until software disables the tile's patches
 BIST start while BIST runs                            ignored
 a disable or BIST start for a draining patch          the running drain goes on unchanged, with no extra drain
 counter clear and a count in the same clock           the clear wins and that clock's count is lost

@@ -375,8 +375,19 @@ up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 A read that differs sets that SRAM's fail flag.
 BIST start, by a write to BIST_CTRL, first stalls ingress, starts the drains, and waits until every queue, write buffer and tile is empty.
 BIST then owns the ports.
-At the end it sets done, leaves every patch with no rounds held and every SRAM word at zero (the last March element reads zeros), and releases ingress.
+At the end it sets done, leaves every patch with no rounds held, and releases ingress.
+A good SRAM then holds zero in every word, since the last write element writes zeros.
 A start while BIST runs is ignored.
+
+A BIST that finds a fault ends in the same way, with pass low and the fail flag of each faulty SRAM set in BIST_STATUS until the next start.
+The enables are kept, and nothing in the block stops traffic to a failed SRAM.
+The contents of a failed SRAM are unknown afterwards, but no patch holds rounds, so a job reads only rounds written after BIST and never takes old or faulty words as rounds.
+Rounds written into a faulty SRAM can still be corrupted, so software must disable every patch of a failed tile (patch ``p`` with ``p mod 8 = t`` for fail flag ``t``) before it sends more traffic.
+The patches of the other tiles then give the same results as on a block without the fault.
+
+The bench's ``bist_fail`` run plants one fault in each SRAM of tiles 4 to 7 through the SRAM model's ``+sram_fault`` plusarg: a bit stuck at 0, a bit stuck at 1, an address fault in which a write to one address also writes another, and an idempotent coupling fault in which the rise of one bit sets a bit of another word.
+It starts BIST during traffic on tiles 0 to 3 with all 128 patches enabled, and expects done, fail flags 0xF0 and the enables unchanged.
+Software's answer then leaves exactly the enables of the ``half`` case, whose whole stream follows and must match the model, counters included.
 
 Clocks, resets and modes
 ------------------------

@@ -19,6 +19,7 @@ module pdec_tb;
   localparam int APB_WAIT_LIMIT = 100;
   localparam int RESULT_WAIT_LIMIT = 4000;
   localparam logic [31:0] ID_VALUE = 32'h5044_4543;
+  localparam logic [7:0] BIST_FAILED = 8'hF0;  // SRAMs that the bist_fail run plants faults in
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -797,6 +798,87 @@ module pdec_tb;
     check_counters("review after BIST");
   endtask
 
+  // Only the beats that the case's enables accept, so that no job touches the SRAM of a patch that
+  // the case leaves disabled.
+  function automatic void keep_enabled_beats();
+    int kept;
+    int offset;
+    int size;
+    kept = 0;
+    offset = 0;
+    for (int r = 0; r < round_total; r++) begin
+      size = 0;
+      for (int i = offset; i < offset + int'(round_sizes[r]); i++)
+        if (case_enables[beat_words[i][247:241]]) begin
+          beat_words[kept] = beat_words[i];
+          kept++;
+          size++;
+        end
+      offset += int'(round_sizes[r]);
+      round_sizes[r] = size;
+    end
+    beat_total = kept;
+  endfunction
+
+  // The run plants one fault in each SRAM of tiles 4 to 7. The half case enables exactly the
+  // patches of tiles 0 to 3, so its model results hold once software has disabled the failed tiles.
+  task automatic test_bist_fail();
+    logic [31:0] status;
+    logic [31:0] failed_status;
+    logic [127:0] enables;
+    int sent;
+    int last_round;
+    int polls;
+    int in_flight;
+
+    // traffic on tiles 0 to 3 with every patch enabled
+    load_case("half");
+    keep_enabled_beats();
+    scoreboard_arm();
+    set_enables('1);
+    last_round = beat_total - int'(round_sizes[round_total - 1]);
+    send_beats(0, last_round, sent);
+    if (sent != last_round) fail("half beats before BIST not sent");
+    wait_quiet(200);
+    send_beats(last_round, beat_total - last_round, sent);
+    if (sent != beat_total - last_round) fail("last half round not sent");
+    repeat (4) @(posedge clk);
+    in_flight = beat_total - results_checked;
+
+    // BIST on the faulty SRAMs
+    failed_status = {16'd0, BIST_FAILED, 8'h02};
+    apb_write(ADDRESS_BIST_CTRL, 32'h1);
+    apb_read(ADDRESS_BIST_STATUS, status);
+    if (status[1:0] !== 2'b01) fail($sformatf("BIST_STATUS %h just after the start, expected busy and not done", status));
+    polls = 0;
+    while (status[1] !== 1'b1) begin
+      apb_read(ADDRESS_BIST_STATUS, status);
+      polls++;
+      if (polls > 200) fail($sformatf("BIST not done after %0d polls, BIST_STATUS %h", polls, status));
+    end
+    if (status !== failed_status) fail($sformatf("BIST_STATUS %h at the end, expected done and fail %h", status, failed_status));
+    $display("bist: done and fail %h after %0d polls, started with %0d of %0d jobs from beats in flight",
+             status[15:8], polls, in_flight, beat_total);
+    check_results_complete();
+    check_enables('1, "after a failed BIST");
+    $display("bist: enables kept, drained results match the model");
+
+    // software disables the failed tiles and the whole half stream follows
+    enables = '1;
+    for (int p = 0; p < PATCHES; p++)
+      if (status[8 + p % TILES]) enables[p] = 1'b0;
+    if (enables !== case_enables) fail($sformatf("the failed SRAMs %h leave enables %h, not those of the half case", status[15:8], enables));
+    set_enables(enables);
+    apb_write(ADDRESS_CTRL, 32'h2);
+    load_case("half");
+    scoreboard_arm();
+    send_all();
+    finish_case();
+    check_counters("half after a failed BIST");
+    apb_expect(ADDRESS_BIST_STATUS, failed_status, "BIST_STATUS after the traffic");
+    $display("bist: patches of the failed tiles disabled, fresh windows on tiles 0 to 3 match the model");
+  endtask
+
   task automatic test_apb();
     logic [31:0] value;
     logic [31:0] patterns [4];
@@ -1256,6 +1338,7 @@ module pdec_tb;
       "errors": test_errors();
       "local": run_case("local", 1'b0);
       "bist": test_bist();
+      "bist_fail": test_bist_fail();
       "apb": test_apb();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();

@@ -53,7 +53,7 @@ From the repository root, with `build/` pointing at a scratch folder:
     make handoff                             # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
     make eq-tile-placed                      # placed tile against the RTL
     make power-units                         # the top's power by unit and clock branch, idle and full load
-    make bench                               # the eleven runs in both simulators
+    make bench                               # the twelve runs in both simulators
     python3 model/test_model.py              # the reference model's own tests
     make test                                # everything that CI runs
 
