@@ -49,8 +49,8 @@ Neighbours that share the clock's root must match the mean arrival below, becaus
 ====== ===================== ==================== ====================
 corner mean arrival to match ``s_axis`` registers ``m_axis`` registers
 ====== ===================== ==================== ====================
-SS     500 ps within 50 ps   462.9 ps (515)       460.7 ps (130)
-FF     320 ps within 40 ps   302.9 ps (515)       304.0 ps (130)
+SS     500 ps within 50 ps   481.9 ps (515)       481.6 ps (130)
+FF     320 ps within 40 ps   313.3 ps (515)       313.6 ps (130)
 ====== ===================== ==================== ====================
 
 The port registers are the flops that the stream inputs reach and those that drive the stream outputs, with their count in parentheses.
@@ -59,12 +59,12 @@ Over all flops the tree gives:
 ====== =============== ============= ========== ======================================
 corner mean arrival    earliest      latest     skew over 35,868 flops of both levels
 ====== =============== ============= ========== ======================================
-SS     484.2 ps        443.7 ps      515.9 ps   72.2 ps
-FF     315.2 ps        284.6 ps      340.4 ps   55.8 ps
+SS     505.2 ps        466.0 ps      534.0 ps   68.1 ps
+FF     329.2 ps        301.1 ps      354.3 ps   53.2 ps
 ====== =============== ============= ========== ======================================
 
-The figures come from ``make clock-tree`` on the final netlists with sign-off's parasitics of both levels, at SS and FF (the clean run of 56720c4, run 11, whose layouts are those of runs 9 and 10).
-The SRAM clock pins are reported apart, at 406 to 545 ps at SS and 265 to 348 ps at FF.
+The figures come from ``make clock-tree`` on the final netlists with sign-off's parasitics of both levels, at SS and FF (run 13, the release run of d0d7afb).
+The SRAM clock pins are reported apart, at 426 to 472 ps at SS and 279 to 309 ps at FF.
 
 Port timing
 -----------
@@ -117,10 +117,10 @@ Power
 
 The supply is a mesh on M8 and M9 for bumps on a 40 um pitch from (20, 20) um, with VDD and VSS alternating.
 Sign-off's full-load figure is 46.9 mW for the whole block with the SRAMs at 3 mW an access, at TT.
-The standard cells of both levels draw 15.999 mW at full load, 9.461 mW at half load and 2.305 mW in idle, from the three bench runs on the final netlists (run 9).
-In idle the tiles draw only leakage (0.072 mW each), and the top's cells 1.732 mW, of which 0.43 mW is the free-running clock branch, 0.28 mW the ingress word's fan-out to the write buffers and 0.16 mW the counters' branch, both woken by dropped beats (``make power-units``, run 10).
-Static drop at full load is 0.80% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8%.
-Drop scales with current, so at 1.25 times full load the two levels together drop about 1.4%, against the 3% allowed.
+The standard cells of both levels draw 16.071 mW at full load, 9.552 mW at half load and 2.402 mW in idle, from the three bench runs on the final netlists (run 13).
+In idle the tiles draw only leakage (0.072 mW each), and the top's cells 1.829 mW, of which 0.47 mW is the free-running clock branch, 0.24 mW the ingress word's fan-out to the write buffers and 0.16 mW the counters' branch, both woken by dropped beats (``make power-units``, run 13).
+Static drop at full load is 1.14% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8% (run 13).
+Drop scales with current, so at 1.25 times full load the two levels together drop about 1.8%, against the 3% allowed.
 
 .. image:: pdec_top_ir.png
    :alt: static drop of the top's VDD (left) and VSS (right) at full load

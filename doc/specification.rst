@@ -498,19 +498,19 @@ That leaves about 140 ps of the top's 400 ps for the root gates and the branches
 Cells added by layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-The top has 32,440 cells at synthesis and 52,403 in its final layout, leaving out fill, decap and tap cells, the tiles and the SRAMs.
+The top has 32,440 standard cells at synthesis and 52,387 in its final layout, leaving out fill, decap and tap cells, the tiles and the SRAMs.
 Layout adds 20,946 cells and removes 999 of the synthesized ones, mostly buffers that the timing-driven placement takes out before it buffers again.
 ``make layout-cells`` counts them from the stage databases, by the stage where each cell first appears, its name and its master.
 Nearly all of them are repeaters on wires that the data flow needs: the ingress word along the spine, the tiles' SRAM and result pins, the clock tree and the hold paths.
 The tile's outputs are weak drivers in its slow view (about 6.6 ps/fF), so most tile pins get a buffer even where the wire is short.
 No slew, capacitance or fanout limit is tighter than the kit's Liberty.
 
-The table compares the layout of run 12 with the one whose chains are balanced (the figures come from the first layout of the balanced chains and are the ones that run 13 rebuilt).
+The table compares the layout of run 12 with that of run 13, whose chains are balanced.
 The old chain 16 ran its 8,088 flops in a serpentine over the whole die, and the tile chains' scan inputs came straight from the south pins, up to 307 um away.
 Placement pulled flops along those nets, and setup repair then spent 3,500 more cells.
 
 =============================================== ======== ======== ================ ============================================
-class                                           run 12   balanced stage            cause
+class                                           run 12   run 13   stage            cause
 =============================================== ======== ======== ================ ============================================
 buffering within timing-driven placement        13,188   14,246   placement        the placement's own repair passes
 setup repair                                    5,485    1,948    placement, tree  long paths after placement and after the tree
@@ -523,7 +523,7 @@ slew, load, fanout and long-wire repair         8        9        placement     
 test mode chain                                 4        4        tree             one buffer per row of tiles
 total added                                     24,973   20,946
 removed from synthesis                          1,215    999
-final cells                                     56,198   52,403
+final cells                                     56,198   52,387
 =============================================== ======== ======== ================ ============================================
 
 The repeaters of the balanced layout are charged below to the net from which their tree hangs, traced back through the added repeaters to the original driver.
@@ -548,7 +548,7 @@ The timing-driven placement keeps the buffers of its repair passes from an unset
 It also takes the scan enable tree apart and rebuilds it with about 900 cells where 421 were planned, and holding the tree saved about 400 cells but gave a clock skew of 91 and 107 ps in two full trials, against the limit of 100 ps.
 
 The plan counted about 206,000 instances for the whole block.
-The final count is 8 x 26,462 + 52,403 = 264,099, and this is the planned size from here on.
+The final count is 8 x 26,462 + 52,387 = 264,083 standard cells, and this is the planned size from here on.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

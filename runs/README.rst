@@ -33,7 +33,12 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 11    top make signoff, clean       56720c4   +82.7         0         +4.8   none hard 0      7,904 final   ``r11_release.rst``
 12    tile make release, clean      bf1d827   +37.8         0         +9.9   1 track   0      3,705 placed  ``r12_clean_release.rst``
 12    top make release, clean       bf1d827   +82.7         0         +4.8   none hard 0      7,904 final   ``r12_clean_release.rst``
+13    top route, balanced chains    933345c   +68.9         0         +6.1   none hard 0      see record    ``r13_release_1_0.rst``
+13    top route, scan tree held     1fe7480+  +46.0 (flow)  0         +11.0  none hard 0      see record    ``r13_release_1_0.rst``
+13    top route, root to target     1fe7480   +63.1         0         +6.9   none hard 0      7,701 final   ``r13_release_1_0.rst``
+13    tile make release, clean      d0d7afb   +37.8         0         +9.9   1 track   0      3,705 placed  ``r13_release_1_0.rst``
+13    top make release, clean       d0d7afb   +63.1         0         +6.9   none hard 0      7,701 final   ``r13_release_1_0.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.
-"fa8b628+" is that commit with ``runs/r10_idle_trial.patch`` applied.
+"fa8b628+" is that commit with ``runs/r10_idle_trial.patch`` applied, and "1fe7480+" that commit with the scan enable tree held through placement (run 13).
