@@ -61,6 +61,9 @@ def main():
     parser.add_argument("--tile-lib", required=True, help="the tile's typical view, for the top")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--idle-limit-pct", type=float, default=100 * IDLE_LIMIT, help="idle power, in percent of full load")
+    parser.add_argument("--half-limit-pct", type=float, default=100 * HALF_LIMIT, help="half load, in percent of full load")
+    parser.add_argument("--idle-limit-mw", type=float, help="idle power of the cells of both levels, in mW")
     options = parser.parse_args()
 
     work = Path(options.work).resolve()
@@ -117,12 +120,16 @@ def main():
 
     # RATIOS
     full = cells["full"]
-    for run, limit in (("idle", IDLE_LIMIT), ("half", HALF_LIMIT)):
+    for run, limit in (("idle", options.idle_limit_pct / 100), ("half", options.half_limit_pct / 100)):
         ratio = cells[run] / full if full > 0 else float("inf")
         good = ratio <= limit
         failed += not good
         print(f"{'PASS' if good else 'FAIL'} power {run}: {100 * ratio:.1f}% of full load "
-              f"({cells[run]:.3f} of {full:.3f} mW, limit {100 * limit:.0f}%)")
+              f"({cells[run]:.3f} of {full:.3f} mW, limit {100 * limit:g}%)")
+    if options.idle_limit_mw is not None:
+        good = cells["idle"] <= options.idle_limit_mw
+        failed += not good
+        print(f"{'PASS' if good else 'FAIL'} power idle: {cells['idle']:.3f} mW of cells (limit {options.idle_limit_mw:g} mW)")
     return 1 if failed else 0
 
 
