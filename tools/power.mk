@@ -55,10 +55,13 @@ activity: $(ACTIVITY)
 	@grep -h "^PASS activity\|^FAIL activity" $(ACTIVITY_DIR)/activity.log
 
 # CHECKS
+# Release 1.0's limits unless POWER_LIMITS gives others.
+POWER_LIMITS ?=
 power: $(ACTIVITY)
 	python3 scripts/check_power.py --activity $< --tile-def $(POWER_TILE_DEF) --top-def $(POWER_TOP_DEF) \
 	    $(if $(POWER_TILE_SPEF),--tile-spef $(POWER_TILE_SPEF)) $(if $(POWER_TOP_SPEF),--top-spef $(POWER_TOP_SPEF)) \
-	    --tile-lef $(POWER_TILE_LEF) --tile-lib $(POWER_TILE_LIB) --platform $(POWER_PLATFORM) --work $(OWN_DIR)/power
+	    --tile-lef $(POWER_TILE_LEF) --tile-lib $(POWER_TILE_LIB) --platform $(POWER_PLATFORM) --work $(OWN_DIR)/power \
+	    $(POWER_LIMITS)
 
 # The top's share by unit and by clock branch, in idle and at full load, with the fan-out of the ingress
 # word's body. This is a breakdown for reading, not a check.
