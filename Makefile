@@ -28,6 +28,7 @@ endif
 include tools/tools.mk
 -include tools/checks.mk
 -include tools/power.mk
+-include tools/eco.mk
 
 # SYNTHESIS
 .PHONY: synth-tile synth-top
@@ -78,7 +79,10 @@ signoff-top:
 
 # Every level from its RTL to GDS and its views, the sign-off of each level, then the project's own checks,
 # which read the parasitics that sign-off writes. With -k every step runs, and any failure fails the whole.
-SIGNOFF_STEPS := signoff-tile signoff-top ir-maps scan-shift flat-timing clock-tree reset-check own-checks
+# ECOs included: release 1.1's ECO on the routed top is signed off after the two levels of release 1.0,
+# and its own checks follow those of release 1.0.
+SIGNOFF_STEPS := signoff-tile signoff-top signoff-eco ir-maps scan-shift flat-timing clock-tree reset-check own-checks \
+                 $(ECO_STEPS)
 .PHONY: signoff
 signoff: gds-tile views-tile tile-sources gds-top top-sources handoff
 	$(MAKE) -k $(SIGNOFF_STEPS)
@@ -95,16 +99,19 @@ ir-maps:
 	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_top/ir --supply 0.7 --bin 1 --pixel 1 --out doc/pdec_top_ir.png
 
 # HAND-OFF
-# Each level's GDS, abstract, timing views at the three corners, final netlist, parasitics and constraints.
+# Each level's GDS, abstract, timing views at the three corners, final netlist, parasitics and constraints:
+# release 1.1's top (the ECO, whose GDS holds the tile) with release 1.0's tile.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_FROM := pdec_tile=$(BUILD_DIR)/layout/pdec_tile pdec_top=$(BUILD_DIR)/eco/pdec_top
 .PHONY: handoff
-handoff: gds-tile views-tile gds-top views-top
-	for level in pdec_tile pdec_top; do \
+handoff: gds-tile views-tile gds-top views-top gds-eco views-eco
+	for pair in $(HANDOFF_FROM); do \
+	    level=$${pair%%=*}; from=$${pair#*=}; \
 	    mkdir -p $(HANDOFF_DIR)/$$level; \
-	    cp $(BUILD_DIR)/layout/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-	    cp $(BUILD_DIR)/layout/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	    cp $(BUILD_DIR)/layout/$$level/$$level.lef $(BUILD_DIR)/layout/$$level/$$level.spef $(HANDOFF_DIR)/$$level/; \
-	    cp $(foreach corner,slow typical fast,$(BUILD_DIR)/layout/$$level/$${level}_$(corner).lib) $(HANDOFF_DIR)/$$level/; \
+	    cp $$from/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	    cp $$from/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	    cp $$from/$$level.lef $$from/$$level.spef $(HANDOFF_DIR)/$$level/; \
+	    cp $(foreach corner,slow typical fast,$$from/$${level}_$(corner).lib) $(HANDOFF_DIR)/$$level/; \
 	    cp constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
 	done
 	ls -l $(HANDOFF_DIR)/*

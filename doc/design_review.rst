@@ -167,3 +167,50 @@ The claim that a second flood and peel of an older layer changes nothing held on
      - minor
      - A patch's next drain word is written only after its previous drain's ``job_done``, so a patch has at most one queue entry.
      - ``+test=bist``
+
+Review of release 1.1
+---------------------
+
+Release 1.1 lowers the idle power by an ECO on the routed top of release 1.0 (see the specification, section Release 1.1).
+The figures below that name the trial are those of the trial in run 10, on a new layout of the design before release 1.0.
+The review of the plan found these cases sound:
+
+* the zeroed body as one more term on enables that flops drive, so that no late signal enters the spine,
+* drains and reset, which clear the write buffers through the zero word,
+* the multiplexer that puts BIST's pattern on the word,
+* a beat accepted after a drop, and the cases of the skid buffer,
+* each ingress event counted once under the new gate, also in the clock in which the gate opens and for events in consecutive clocks,
+* a clear that meets a count in the same clock,
+* APB reads of the counters, which come from the read register on the free-running clock,
+* the new gate open in reset and while ``scan_en`` is high,
+* the share of flops behind clock gates (about 99.3%) and the half-load ratio (58.5% in the trial).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Two other ways of changing the write word fail. If the body held its last accepted value instead of going to zero, patch 9, disabled while it holds rounds, writes round 21, patch 9 and the body of patch 12's last beat in its drain's advance, and patch 9's drain job decodes patch 12's defects. If a write buffer loaded only for accepted beats, the drain's advance would set ``busy[9]`` with no write, ``busy[9]`` would not clear, and the stream and BIST start would stall.
+     - serious
+     - The body is zero in reset, in a drain's advance and in any clock in which nothing advances, and it carries the beat's body only in an accepted beat's advance. A write buffer loads in the advance of an accepted beat or of a drain.
+     - the flush that ends each traffic run (every patch disabled while it holds rounds), ``+test=bist`` and ``+test=bist_fail`` (BIST started with rounds held and jobs in flight), on the patched RTL and on the ECO's synthesized and final netlists in the ECO's sign-off (``make signoff-eco``). A disable in mid-traffic is not yet a directed bench case.
+   * - E2
+     - The planned targets do not hold. A window of 2% on full load fails with the zeroed word, which added 0.373 mW (2.3%) in the trial. The trial's idle saving of 0.311 mW gives 2.091 mW and 13.01%, over 13.0%, because its new layout grew the free-running branch by 0.061 mW.
+     - serious
+     - The full-load window is dropped, and full load is reported before and after the ECO with its cause. The ECO builds the new gate's branch without rebuilding the trunk, which keeps the 0.06 mW and is expected to give about 2.03 mW in idle. The idle targets stay at most 2.10 mW and at most 13.0% of full load.
+     - power check on the ECO's final netlist, and power by unit before and after the ECO (``make power-eco``, ``make power-units-eco``)
+   * - E3
+     - A body that holds its value adds 241 flops. The scan stage leads each tile chain with a fixed segment of 374 flops, so a new layout puts all new flops on chain 16, which then has 2,347 flops against a mean of 2,123.9. That is 10.5% over the mean, and the shift check fails.
+     - serious
+     - The body is zeroed, not held, so it adds no flops. A flop that an ECO adds is stitched by the ECO, and the chains are checked on its netlist.
+     - scan shift check on the ECO's netlist (``make scan-shift-eco``)
+   * - E4
+     - The plan allowed the top to be laid out again from the changed RTL if the ECO on the routed database could not carry the new gate's branch. The requirements define an ECO as a script on the frozen database with the RTL change as a patch, and a new layout also rebuilds the trunk (E2) and the chains (E3). The branch's window can be computed. In release 1.0 the flops' arrivals span 465.9 to 534.0 ps at SS, so the moved flops must arrive between 434.0 and 565.9 ps to keep the skew under 100 ps.
+     - serious
+     - Release 1.1 has no new layout. The frozen RTL and scripts stay as they are, the RTL change is a patch in ``eco/``, and a script builds the new branch with its delay sized to that window. The ECO has a sign-off configuration of its own, with the locked limits of the top, a ``[frozen]`` table and goals of its own.
+     - ECO sign-off with the ``[frozen]`` table (``signoff/pdec_top_eco.toml``, ``make signoff-eco``), and the clock-tree check on the ECO's database (``make clock-tree-eco``)

@@ -10,6 +10,7 @@ An APB3 port on its own clock holds the patch enables, the event counters and th
 The block is eight identical hardened tiles (``pdec_tile``) and a top level (``pdec_top``) that holds the ingress, the eight SRAMs, the scheduler, the egress merge, the APB registers and the BIST.
 It runs at 1.0 GHz in ASAP7.
 This document is the plan of record.
+It describes release 1.0, and release 1.1 where the two differ (see Release 1.1).
 The ports, registers and the outcome of every conflict are specified in the interface specification, and the review findings are kept in the design review.
 
 Lattice
@@ -301,6 +302,28 @@ For the beat at the head of the buffer, with patch ``p`` and round ``r``, the de
 An accepted beat is written to slot ``count mod 4`` of the patch, ``last`` becomes ``r``, ``count`` increments and ``held`` becomes ``min(held + 1, D)``.
 The job is queued only when the word has been written into the SRAM itself, on the port's write-done.
 
+One write word feeds the write buffers of all eight tiles over the spine.
+Its header (round in bits 255:248, patch in bits 247:241) comes from the ingress's advance registers, which load when a beat is accepted or a drain is issued.
+Its body (bits 240:0) comes from the word at the head of the ingress.
+The clock after the decision is the advance, in which the write buffer of the patch's tile loads the word.
+A write buffer loads in the advance of an accepted beat or of a drain, in both releases.
+The word carries the following in each clock:
+
+========================= =========================== ========================== ==================
+clock                     header                      body in release 1.0        body in release 1.1
+========================= =========================== ========================== ==================
+accepted beat's advance   the beat's round and patch  the beat's body            the beat's body
+drain's advance           round ``last + 1``, patch   zero                       zero
+no advance                held from the last advance  the word at the head       zero
+core reset                zero                        zero                       zero
+BIST running              BIST pattern                BIST pattern               BIST pattern
+========================= =========================== ========================== ==================
+
+The write buffers clear through the zero word in reset, and a drain writes its empty word through it.
+In release 1.0 the body follows the head of the ingress whenever nothing advances, so every beat, dropped or not, moves the spine's wires.
+In release 1.1 the body is zero outside an accepted beat's advance, so a dropped beat leaves the spine still.
+The body's enable has one more term (``advance``) for this, and its three terms are all flop outputs at the ingress, so no late signal enters the spine.
+
 Scheduler
 ~~~~~~~~~
 
@@ -353,6 +376,7 @@ Counters
 ``event_counters`` keeps, for each tile, the sums of results, ``stat_local``, ``stat_flood``, ``stat_unpaired`` and timeouts, and for the ingress the drops, repeats and gaps.
 Every counter is 32 bits and wraps.
 A write of 1 to CTRL bit 1 clears all counters.
+In release 1.1 the drop, repeat and gap counters have a clock gate apart from the tiles' counters (see Floorplan and clocking), and a counter reads over APB as in release 1.0.
 
 APB and crossings
 ~~~~~~~~~~~~~~~~~
@@ -448,6 +472,8 @@ We give the top 400 ps to the tile pins and the tile 200 ps inside, against the 
 The top's own gates are one for each unit, so that an idle unit stops its whole branch of the tree, not only its last buffers.
 Each gate opens in the clock after one of the events below and stays open one clock after the last of them, so that registers that follow the unit's state settle.
 The scheduler's gate stays open two clocks, because its idle flags follow its state two clocks behind.
+The gate of the ingress counters in release 1.1 (``event_clock``) keeps no tail.
+Each of its events is a one-clock pulse from a flop and is counted at the edge that ends its clock, so the gate passes only that edge.
 Every gate is open while the core is in reset and while ``scan_en`` is high.
 
 ======================= ====================================================== =====================================================================
@@ -457,7 +483,8 @@ gate                     registers behind it                                    
 ``scheduler_clock``      patch state, drains, job queues, dispatch              an accepted beat, a job queued, offered, running or done, a full write buffer, a disable or BIST drain, any patch busy or draining
 ``slice[t].port_clock``  write buffer of tile ``t`` and its SRAM                a beat for tile ``t``, its full write buffer, the tile's SRAM request, BIST
 ``egress_clock``         egress merge and output stage                          a result offered, granted or held, ``m_axis_tvalid``
-``counter_clock``        event counters                                         a job's counts or a sent result (registered), an ingress event, a clear
+``counter_clock``        event counters (in release 1.1 the tiles' counters)    a job's counts or a sent result (registered), a clear, and in release 1.0 an ingress event
+``event_clock``          drop, repeat and gap counters (release 1.1)            a drop, a repeat, a gap, a clear
 ``bist_clock``           memory BIST                                            BIST start, BIST running
 ======================= ====================================================== =====================================================================
 
@@ -465,11 +492,13 @@ Enables that come straight from a tile's outputs arrive too late for a gate at t
 The counters therefore register a tile's ``stat_valid`` and sent result on the free-running clock first, and take the counts a clock later, which the tile holds until its next commit.
 The ingress skid buffer has its own gate beside the pins, open while ``s_axis_tvalid`` is high, a beat is held or ``s_axis_tready`` is low.
 The reset synchronizers and their pipeline, the core side of the APB crossing, the counters' event flags and read register, and the gates' own hold counters stay on the free-running clock.
-In the idle run every patch is disabled, so only the ingress, its lookup and the counters' gate (for the drop counter) wake, for a few clocks a beat.
-The ingress word's body still changes with every beat on its way along the spine to the write buffers, whose clocks stay stopped.
+In the idle run every patch is disabled, so only the ingress, its lookup and the gate of the drop counter wake, for a few clocks a beat.
+That gate is the counters' gate in release 1.0 and the event gate in release 1.1.
+In release 1.0 the ingress word's body also changes with every beat on its way along the spine to the write buffers, whose clocks stay stopped, and in release 1.1 it stays at zero.
 The bench sees the ports alone, so the gates and the held counts are checked by assertions in ``pdec_assertions``, which synthesis drops.
 They fail a run when a unit, SRAM port or tile gate passes an edge with none of its events within six clocks, or when a tile changes its counts more than four clocks away from a write-back request.
 A tile's events there are its reset, an offered job, a job between its accepting edge and ``job_done``, and ``res_tvalid``, all seen at its ports.
+In release 1.1 the assertions check the event gate with the other unit gates, and also fail a run when it holds back the edge after a clock with a drop, a repeat, a gap or a clear.
 The tree is built to a mean arrival of 500 ps from the corner pin to the flops at SS, within 50 ps.
 At FF the same tree arrives earlier.
 The kit's SLVT clock buffers (BUFx4 to BUFx12f) take 0.57 to 0.67 of their SS delay at FF, for input slews of 10 to 40 ps and loads of 6 to 46 fF, and the wire's share changes little between the corners.
@@ -573,3 +602,57 @@ The RTL is frozen at commit aa9ee6b, the change that gave the top's units their 
 From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
 A change to the RTL after the freeze is made as an ECO, so that the frozen database can still be rebuilt.
 Assertions that leave the synthesized netlists unchanged, byte for byte, go into the RTL in place, since the frozen databases then rebuild as they were.
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the idle power by an ECO on release 1.0.
+Release 1.0 meets the idle ratio at 14.9% against 15% (2.402 of 16.071 mW of standard cells at TT, final netlists of both levels, run 13).
+Of the top's idle power in that run, 0.465 mW is the free-running clock branch, 0.239 mW the fan-out of the ingress word's body over the spine to the eight write buffers, and 0.16 mW the counters' gated branch, which each dropped beat opens only to add one to the drop counter.
+No patch is enabled in the idle run, so every beat is dropped.
+The ECO acts on the last two of these with two changes:
+
+* The write word's body is zero outside an accepted beat's advance (see Ingress).
+* The drop, repeat and gap counters move to a unit gate of their own, ``event_clock``, and the counters' gate opens only for the tiles' counts and for clears (see Floorplan and clocking).
+
+Nothing seen at the ports or in the registers changes.
+The ports, the registers and the register map are those of release 1.0, and the interface specification holds for both releases as it stands.
+The new gate keeps no tail, so no flop is added and the scan chains are those of release 1.0.
+
+The RTL of release 1.0 stays in ``rtl/`` as frozen, and the testbench with it.
+The RTL of release 1.1 is ``rtl/`` with ``eco/idle_power.patch`` applied, which changes ``axis_ingress``, ``event_counters``, ``pdec_assertions`` and ``pdec_top``.
+The build applies the patch to a copy of ``rtl/``, and the checks of release 1.1 read that copy.
+The patched ``pdec_assertions`` has ``UNITS = 6``.
+
+The ECO is made on the routed top of release 1.0, and the top is not laid out again.
+A script applies it in these steps:
+
+#. The patched top is synthesized in the same way as the top of release 1.0.
+#. The registers whose input logic differs are found by simulation signatures and a SAT solver, which give the functional patch.
+#. The existing enable tree of the body of the write word is driven again from its root gate, whose input takes one more term, an AND with ``advance``.
+#. The enable of ``counter_clock`` is rebuilt without the three ingress events.
+#. The new gate ``event_clock`` (an ICGx1 with no tail) is placed beside ``counter_clock`` and fed from the same clock tree net.
+#. Its branch is a twin of the buffers of the old branch, with the same cells placed beside the old ones. The first buffer is sized so that the estimated arrival at the moved registers matches the arrival that they had in release 1.0.
+#. The 96 flops of the three ingress counters (3 x 32 bits) reach the new gate through their 18 existing clock gates from synthesis, whose clock pins are moved.
+#. Each shift path from a moved register with less than 12 ps of hold slack gets a buffer at the scan input that it feeds.
+#. Fill is taken out only where new cells land, and only the nets whose pins changed are routed again.
+
+In release 1.0 the flops arrive between 465.9 and 534.0 ps at SS (run 13), so the moved flops must arrive between 434.0 and 565.9 ps to keep the skew under 100 ps.
+
+The ECO has a sign-off configuration of its own (``signoff/pdec_top_eco.toml``), with the locked limits of ``pdec_top``.
+Its ``[frozen]`` table starts from the routed top of release 1.0 and keeps its ports, pins, pin order, outline and placement, and the gates that the patch sweeps are listed there.
+Its own goals bound the cells added (60) and removed (20), the nets routed again (200) and the start cells moved (none).
+
+At full load the body now returns to zero between beats, which costs power.
+In the trial of run 10, on a new layout of the design before release 1.0, that cost was about 0.37 mW.
+Full load is therefore reported before and after the ECO with its cause, and has no limit.
+The targets of release 1.1 are these:
+
+================================= ===================================================
+figure                            target in release 1.1
+================================= ===================================================
+idle, standard cells at TT        at most 2.10 mW, and at most 13.0% of full load
+full load                         reported before and after the ECO, with its cause
+half load                         at most 62% of full load
+every other target of release 1.0 holds at the ECO's database
+================================= ===================================================

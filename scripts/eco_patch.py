@@ -965,9 +965,9 @@ def run(args):
     copied = []
     for start_key, goal_key in differing:
         goal_net = goal_sinks[goal_key]
-        instance, pin = start_key[1], start_key[2]
         if start_key[0] == "port":
-            raise PatchError(f"output {instance} differs, and the patch does not re-drive ports")
+            raise PatchError(f"output {start_key[1]} differs, and the patch does not re-drive ports")
+        instance, pin = start_key[1], start_key[2]
         if start_key[0] == "gate":
             pin = start.cells[start.masters[instance]].enable_pin
         built = patch.build(goal_net)

@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export TMPDIR=/tmp
 
-# Three lanes run side by side: each level's bench with its mutants and coverage, and the model with the
-# flow through placement. Each lane keeps its own log and list of results, printed in order at the end.
+# Four lanes run side by side: each level's bench with its mutants and coverage, the model with the
+# flow through placement, and the bench on release 1.1's patched RTL. Each lane keeps its own log and list of results, printed in order at the end.
 lanes=$(mktemp -d)
 
 step() {
@@ -73,8 +73,17 @@ flow_lane() {
     # Early sign-off
     step flow "top synthesis" make synth-top
     step flow "top against the RTL" make eq-top
+    step flow "patched top synthesis" make synth-eco
+    step flow "patched top against the patched RTL" make eq-eco
     step flow "tile early sign-off" make early-tile
     step flow "top early sign-off" make early-top
+}
+
+# RELEASE 1.1
+# The bench, as it was released, on the RTL with the ECO's patch.
+eco_lane() {
+    step eco "ECO patch on a copy of the RTL" make eco-rtl
+    step eco "pdec_top_eco sources and bench" signoff run signoff/pdec_top_eco.toml --only lock,design,bench
 }
 
 # LANES
@@ -88,12 +97,14 @@ tile_pid=$!
 top_pid=$!
 (flow_lane; touch "$lanes/flow.ended") > "$lanes/flow.log" 2>&1 &
 flow_pid=$!
+(eco_lane; touch "$lanes/eco.ended") > "$lanes/eco.log" 2>&1 &
+eco_pid=$!
 
 # A lane that stops before its last step counts as a failure, besides any step that failed in it.
 passed=0
 failed=0
 failures=()
-for lane in flow:$flow_pid pdec_tile:$tile_pid pdec_top:$top_pid; do
+for lane in flow:$flow_pid pdec_tile:$tile_pid pdec_top:$top_pid eco:$eco_pid; do
     name=${lane%%:*}
     wait "${lane#*:}"
     status=$?
