@@ -83,7 +83,7 @@ $(EQ_DIR)/eco_synth/passed: $(ECO_SYNTH) tools/eq_job.py
 signoff-eco:
 	signoff run signoff/pdec_top_eco.toml $(SIGNOFF_FLAGS)
 
-ECO_CHECKS := TOP_LAYOUT=$(ECO_LAYOUT) CHECK_DIR=$(ECO_DIR)/own_timing TOP_SPEF_DIR=$(BUILD_DIR)/signoff/pdec_top_eco/parasitics
+ECO_CHECKS := CHECK_TOP_NETLIST=$(ECO_LAYOUT)/final.v CHECK_DIR=$(ECO_DIR)/own_timing TOP_SPEF_DIR=$(BUILD_DIR)/signoff/pdec_top_eco/parasitics
 # Release 1.1's power targets: idle at most 13.0% of full load and 2.10 mW.
 ECO_POWER := POWER_TOP_DIR=$(ECO_LAYOUT) OWN_DIR=$(ECO_DIR)/own POWER_LIMITS="--idle-limit-pct 13.0 --idle-limit-mw 2.10"
 ECO_STEPS := scan-shift-eco flat-timing-eco clock-tree-eco reset-check-eco own-checks-eco
