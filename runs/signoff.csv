@@ -30,3 +30,19 @@ pdec_top,setup_slack_ns,0.06311
 pdec_top,synth_cells,32440
 pdec_top,timed_endpoints,44584
 pdec_top,wire_length_um,994046
+pdec_top_eco,bench_load_end_ns,5454
+pdec_top_eco,bench_load_start_ns,454
+pdec_top_eco,bench_patch_cycles,41
+pdec_top_eco,cell_area_um2,7704.17
+pdec_top_eco,core_area_um2,104524
+pdec_top_eco,die_area_um2,110262
+pdec_top_eco,excepted_endpoints,328
+pdec_top_eco,exceptions,11
+pdec_top_eco,hold_slack_ns,0.006868
+pdec_top_eco,max_delays_ns,1
+pdec_top_eco,period_ns,1
+pdec_top_eco,power_mw,47.4391
+pdec_top_eco,setup_slack_ns,0.063374
+pdec_top_eco,synth_cells,32498
+pdec_top_eco,timed_endpoints,44586
+pdec_top_eco,wire_length_um,994766
