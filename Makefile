@@ -98,6 +98,13 @@ ir-maps:
 	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_tile/ir --supply 0.7 --bin 0.5 --pixel 2 --out doc/pdec_tile_ir.png
 	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_top/ir --supply 0.7 --bin 1 --pixel 1 --out doc/pdec_top_ir.png
 
+# ECO PICTURE
+# Where release 1.1's ECO added (red) and removed (blue) cells on the routed top.
+.PHONY: picture-eco
+picture-eco:
+	python3 scripts/eco_picture.py --start $(BUILD_DIR)/layout/pdec_top/final.def --final $(BUILD_DIR)/eco/pdec_top/final.def \
+	    --lef $(BUILD_DIR)/layout/pdec_tile/pdec_tile.lef --out doc/pdec_top_eco.png
+
 # HAND-OFF
 # Each level's GDS, abstract, timing views at the three corners, final netlist, parasitics and constraints:
 # release 1.1's top (the ECO, whose GDS holds the tile) with release 1.0's tile.
