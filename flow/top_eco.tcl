@@ -1,6 +1,3 @@
-# ECO on the top's routed database: the functional patch of scripts/eco_patch.py, applied in place.
-# Only the new cells are placed, only the nets whose pins changed are routed again, and the gaps are
-# filled. The trunk, the other branches of the tree and every other cell and wire stay as they are.
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $::env(START_ODB)
@@ -21,12 +18,6 @@ set ::eco_nets {}
 set ::eco_removed 0
 set ::eco_moved_registers {}
 set ::eco_branch_buffers {}
-# Buffers that the first twin of the new branch may take, strongest first.
-# Shift paths from the moved registers with less hold slack than this, in ps, get a buffer.
-set eco_hold_margin 12
-set eco_hold_buffer BUFx2_ASAP7_75t_R
-set eco_branch_sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # EDITS
 # Names in the edit list are the database's, with escaped brackets; a net may also stand unescaped.
@@ -193,6 +184,8 @@ eco_legalize $::eco_new
 # registers comes nearest the arrival that they had before; the same estimate serves both.
 estimate_parasitics -placement
 report_eco_arrivals "placed"
+set eco_branch_sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set sized [eco_inst [lindex $::eco_branch_buffers 0]]
 set best {}
 foreach master_name $eco_branch_sizes {
@@ -215,7 +208,9 @@ report_corner_slack "eco sized" top
 # HOLD
 # The moved registers share less of their clock path with their neighbours in the scan chains, so
 # each shift path from a moved register whose hold slack is under the margin gets a buffer at the
-# scan input that it feeds.
+# scan input that it feeds. The margin is in ps.
+set eco_hold_margin 12
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffers {}
 set moved_cells [lmap name $::eco_moved_registers { get_cells $name }]
 foreach path [find_timing_paths -from $moved_cells -path_delay min -group_path_count 200 -endpoint_path_count 1 \

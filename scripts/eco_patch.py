@@ -1,31 +1,5 @@
 #!/usr/bin/env python3
-"""The functional patch of an ECO on a routed netlist.
-
-No tool computes a functional patch, so this one compares the routed netlist (the start) with the
-netlist synthesized from the changed RTL (the goal), net by net, by simulation signatures: every
-register, port and macro output gets the same random vector in both, named by the register, port or
-pin, and every net's signature is computed from the Liberty functions of the cells. A register's next
-state, a clock gate's enable, a macro's input and an output port are compared in functional mode
-(scan_en and test_mode held at 0). Where they differ, the patch
-
-  1. re-drives whole signal classes (a net and every buffered or inverted copy of it): where the goal
-     has a new function in the fan-in of many differing pins and the start has one old function in
-     theirs, the root of the old class is driven by a copy of the new function, so that the old
-     buffer tree and its wires stay; each such substitution is tried by simulation first, and kept
-     only if it mends pins and breaks none;
-  2. copies the goal's fan-in cone of any pin still differing, down to the nets whose function the
-     start already has;
-  3. adds the goal's clock gates that the start lacks, with their enable cones, and moves the
-     registers whose root gate differs onto them, by cutting the old branch where it serves only
-     moved registers;
-  4. sweeps the gates that drive nothing.
-
-Names: registers and named clock gates match by instance name; the synthesis' own clock gates
-(clockgate$_N) by the registers that they clock. The result is an edit list in Tcl for the layout
-script, and a report. The signatures are 1,536 random patterns, in blocks of
-several densities of ones, so a function match is a strong hint,
-not a proof: the equivalence check of the patched netlist against the goal decides.
-"""
+"""The functional patch that takes a routed netlist to the netlist of changed RTL, as an edit list in Tcl."""
 import argparse
 import hashlib
 import json
@@ -185,6 +159,8 @@ def read_cells(platform, masters):
 
 
 # NETLISTS
+# A match of signatures is a strong hint, not a proof: the equivalence check of the patched netlist
+# against the goal decides.
 def vector(key):
     """A source's patterns: a block each with ones at a half, an eighth, seven eighths, a 32nd and
     31 32nds, so that wide ANDs and ORs still show the terms that they hide from even patterns."""
@@ -381,7 +357,7 @@ def clock_chain(netlist, instance):
     master = netlist.masters[instance]
     net = netlist.pins[instance][netlist.cells[master].clock_pin]
     for _step in range(100):
-        source, pin = netlist.driver.get(net, (None, None))
+        source, _pin = netlist.driver.get(net, (None, None))
         if source is None:
             return chain
         kind = netlist.kind(source)
@@ -609,10 +585,9 @@ class Patch:
         return min(nets, key=lambda net: (self.depth.get(net, 0), len(self.start.loads[net]), net))
 
     def usable(self, net):
+        """Any net but a clock gate's output."""
         source = self.start.driver.get(net, (None, None))[0]
-        if source is None:
-            return not CONSTANT.match(net) or True
-        return self.start.kind(source) != "gate"
+        return source is None or self.start.kind(source) != "gate"
 
     def name(self, kind):
         self.count += 1
@@ -689,9 +664,7 @@ class Patch:
         inputs = {}
         for input_pin in cell.inputs:
             inputs[input_pin] = self.build(self.goal.pins[source][input_pin], depth + 1)
-        start_master = master if master in self.start.cells else None
-        if start_master is None:
-            self.start.cells[master] = cell
+        self.start.cells.setdefault(master, cell)
         outputs = self.create(master, inputs, None)
         for output_pin, net in outputs.items():
             goal_output = self.goal.pins[source].get(output_pin)
@@ -714,8 +687,7 @@ class Patch:
             # The copy's last cell drives the old net itself.
             self.disconnect(built_source, built_pin)
             self.connect(built_source, built_pin, net)
-            master, nets, place = self.created[built_source]
-            nets[built_pin] = net
+            self.created[built_source][1][built_pin] = net
             self.new_nets.discard(built)
             for key, value in list(self.copies.items()):
                 if value == built:
@@ -1046,7 +1018,7 @@ def run(args):
     report["clock_gates"] = gates
 
     # 4. SWEEP AND CHECK
-    swept = patch.sweep()
+    patch.sweep()
     start_value = patch.refresh()
     names = gate_names(start, goal)
     start_sinks = sinks(start)
@@ -1074,11 +1046,11 @@ def run(args):
 def clock_cuts(netlist, moved, beside):
     """Clock pins where the old branch below the gate beside serves only moved registers."""
     below = defaultdict(set)        # net: registers it clocks, through buffers and gates
-    def registers_of(net, seen=None):
+    def registers_of(net):
         if net in below:
             return below[net]
         found = set()
-        for instance, pin in netlist.loads.get(net, []):
+        for instance, _pin in netlist.loads.get(net, []):
             if instance is None:
                 continue
             kind = netlist.kind(instance)
@@ -1141,7 +1113,7 @@ def write_edits(path, patch):
     for instance, (master, _nets, place) in sorted(patch.created.items()):
         x, y = place
         lines.append(f"eco_create {{{escaped(instance)}}} {master} {x} {y}")
-    for instance, pin, old, _new in patch.rewired:
+    for instance, pin, _old, _new in patch.rewired:
         if instance in patch.created or instance in patch.removed:
             continue
         lines.append(f"eco_disconnect {{{escaped(instance)}}} {pin}")
