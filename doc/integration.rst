@@ -9,6 +9,7 @@ Deliverables
 ------------
 
 ``make handoff`` builds every level and collects its views in ``build/handoff/pdec_top`` and ``build/handoff/pdec_tile``.
+From release 1.1 the top's views are those of the ECO's top, which is release 1.0's routed top with the idle-power ECO applied, and the tile's are those of release 1.0.
 
 =================================== ==============================================================================
 file                                content
@@ -49,8 +50,8 @@ Neighbours that share the clock's root must match the mean arrival below, becaus
 ====== ===================== ==================== ====================
 corner mean arrival to match ``s_axis`` registers ``m_axis`` registers
 ====== ===================== ==================== ====================
-SS     500 ps within 50 ps   481.9 ps (515)       481.6 ps (130)
-FF     320 ps within 40 ps   313.3 ps (515)       313.6 ps (130)
+SS     500 ps within 50 ps   482.0 ps (515)       482.8 ps (130)
+FF     320 ps within 40 ps   313.3 ps (515)       314.3 ps (130)
 ====== ===================== ==================== ====================
 
 The port registers are the flops that the stream inputs reach and those that drive the stream outputs, with their count in parentheses.
@@ -59,12 +60,14 @@ Over all flops the tree gives:
 ====== =============== ============= ========== ======================================
 corner mean arrival    earliest      latest     skew over 35,868 flops of both levels
 ====== =============== ============= ========== ======================================
-SS     505.2 ps        466.0 ps      534.0 ps   68.1 ps
-FF     329.2 ps        301.1 ps      354.3 ps   53.2 ps
+SS     505.4 ps        464.7 ps      534.1 ps   69.4 ps
+FF     329.3 ps        293.9 ps      354.4 ps   60.4 ps
 ====== =============== ============= ========== ======================================
 
-The figures come from ``make clock-tree`` on the final netlists with sign-off's parasitics of both levels, at SS and FF (run 13, the release run of d0d7afb).
-The SRAM clock pins are reported apart, at 426 to 472 ps at SS and 279 to 309 ps at FF.
+The figures come from ``make clock-tree-eco`` on the final netlists of the ECO's top and the tile with sign-off's parasitics of both levels, at SS and FF (run 14, the release run of 23b45c2).
+The earliest flops are the 96 ingress counter flops that the ECO moved onto their own gate.
+In release 1.0 (run 13) the means were 505.2 and 329.2 ps and the skew 68.1 and 53.2 ps.
+The SRAM clock pins are reported apart, at 427 to 472 ps at SS and 280 to 310 ps at FF.
 
 Port timing
 -----------
@@ -116,10 +119,11 @@ Power
 -----
 
 The supply is a mesh on M8 and M9 for bumps on a 40 um pitch from (20, 20) um, with VDD and VSS alternating.
-Sign-off's full-load figure is 46.9 mW for the whole block with the SRAMs at 3 mW an access, at TT.
-The standard cells of both levels draw 16.071 mW at full load, 9.552 mW at half load and 2.402 mW in idle, from the three bench runs on the final netlists (run 13).
-In idle the tiles draw only leakage (0.072 mW each), and the top's cells 1.829 mW, of which 0.47 mW is the free-running clock branch, 0.24 mW the ingress word's fan-out to the write buffers and 0.16 mW the counters' branch, both woken by dropped beats (``make power-units``, run 13).
-Static drop at full load is 1.14% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8% (run 13).
+Sign-off's full-load figure is 47.4 mW for the whole block with the SRAMs at 3 mW an access, at TT (46.9 mW in release 1.0).
+The standard cells of both levels draw 16.288 mW at full load, 9.481 mW at half load and 1.940 mW in idle, from the three bench runs on the final netlists (run 14; 16.071, 9.552 and 2.402 mW in release 1.0).
+In idle the tiles draw only leakage (0.072 mW each), and the top's cells 1.367 mW, of which 0.47 mW is the free-running clock branch (``make power-units-eco``, run 14).
+Release 1.1 keeps the ingress word's body at zero when a beat is dropped and gives the drop counter its own gate, which took 0.46 mW off the top's idle cells.
+Static drop at full load is 1.14% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8% (run 14).
 Drop scales with current, so at 1.25 times full load the two levels together drop about 1.8%, against the 3% allowed.
 
 .. image:: pdec_top_ir.png

@@ -38,7 +38,14 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 13    top route, root to target     1fe7480   +63.1         0         +6.9   none hard 0      7,701 final   ``r13_release_1_0.rst``
 13    tile make release, clean      d0d7afb   +37.8         0         +9.9   1 track   0      3,705 placed  ``r13_release_1_0.rst``
 13    top make release, clean       d0d7afb   +63.1         0         +6.9   none hard 0      7,701 final   ``r13_release_1_0.rst``
+14    top ECO, enable cone copied   d4c4b8d+  -51.3 (flow)  n/a       -3.6   none hard 0      see record    ``r14_release_1_1.rst``
+14    top ECO, root gate widened    d4c4b8d+  +60.9 (flow)  0         -3.5   none hard 0      see record    ``r14_release_1_1.rst``
+14    top ECO, sized, hold buffers  79d6eb3   +63.4         0         +6.9   none hard 0      7,704 final   ``r14_release_1_1.rst``
+14    tile make release, clean      23b45c2   +37.8         0         +9.9   1 track   0      3,705 placed  ``r14_release_1_1.rst``
+14    top make release, clean       23b45c2   +63.1         0         +6.9   none hard 0      7,701 final   ``r14_release_1_1.rst``
+14    top ECO make release, clean   23b45c2   +63.4         0         +6.9   none hard 0      7,704 final   ``r14_release_1_1.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.
 "fa8b628+" is that commit with ``runs/r10_idle_trial.patch`` applied, and "1fe7480+" that commit with the scan enable tree held through placement (run 13).
+"d4c4b8d+" is that commit with earlier versions of the ECO's scripts, run on run 13's databases, and the ECO's rows give the top's slack after the ECO (run 14).
