@@ -5,7 +5,7 @@ Release 1.0 met the idle ratio at 14.9% against 15%, a margin of 0.1 points on t
 Run 13's power by unit put 0.239 mW of the idle power in the ingress word's fan-out over the spine, which changes with every dropped beat, and 0.16 mW in the counters' branch, which each dropped beat opens for the drop counter alone.
 Release 1.1 stops both by an ECO on release 1.0's routed top, with the RTL and the testbench locked as released.
 This run is ``make release`` on a fresh clone of 23b45c2 with ``build/`` on an empty folder.
-It took MINUTES minutes.
+It took 235 minutes, the first 19 of them beside a CI run on the same machine.
 
 The RTL change
 --------------
