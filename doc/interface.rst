@@ -75,7 +75,7 @@ address     name           access reset        function
 0x014       PATCH_EN1      RW     0            bit ``b`` enables patch ``32 + b``
 0x018       PATCH_EN2      RW     0            bit ``b`` enables patch ``64 + b``
 0x01C       PATCH_EN3      RW     0            bit ``b`` enables patch ``96 + b``
-0x100       TILE0_RESULTS  RO     0            results sent by tile 0
+0x100       TILE0_RESULTS  RO     0            results of tile 0, counted when the egress takes a result's last beat from the tile
 0x104       TILE0_LOCAL    RO     0            sum of ``stat_local`` of tile 0
 0x108       TILE0_FLOOD    RO     0            sum of ``stat_flood``
 0x10C       TILE0_UNPAIRED RO     0            sum of ``stat_unpaired``
@@ -86,7 +86,8 @@ address     name           access reset        function
 0x208       GAPS           RO     0            beats accepted after a gap in the round numbers
 =========== ============== ====== ============ ===================================================================
 
-BIST_STATUS done, pass and the fail flags stay until the next start, which clears them.
+BIST_STATUS busy is high from the start, through the drains, until done.
+Done, pass and the fail flags stay until the next start, which clears them.
 Pass is done with no fail flag set, and fail flag ``t`` is that of the SRAM of tile ``t``.
 
 Tile ports
@@ -127,7 +128,7 @@ port                dir   width  function
 =================== ===== ====== ==================================================================
 
 A job is accepted at a clock edge where ``job_valid`` and ``job_ready`` are both high, and the job fields are read at that edge.
-``job_ready`` is low from the accepting edge until the last write-back clock of the job.
+``job_ready`` is low from the accepting edge until at least the last write-back clock of the job.
 ``mem_rdata`` is captured at the second edge after the one that set ``mem_req``.
 
 Where requests meet
@@ -148,9 +149,9 @@ APB write to PATCH_EN while beats flow                beats decided before the c
 patch disabled while its job is queued or in flight   the job runs and its result is sent, then the drains run
 BIST start during traffic                             ingress stalls, the drains run, queues and tiles empty, then BIST runs; afterwards no patch holds rounds, and the enables are kept
 BIST that finds a faulty SRAM                         done with pass low and that SRAM's fail flag, no patch holds rounds and the enables are kept, and beats for its tile are still accepted until software disables the tile's patches
-BIST start while BIST runs                            ignored
+BIST start while BIST is busy                         ignored
 a disable or BIST start for a draining patch          the running drain goes on unchanged, with no extra drain
 counter clear and a count in the same clock           the clear wins and that clock's count is lost
 core reset during an APB access                       the access is carried out once after the core reset ends, on the reset state
-APB reset during an APB access                        a request already raised is carried out in the core; its acknowledge is dropped
+APB reset during an APB access                        the request rises at the ``pclk`` edge after the first edge that sees ``apb_psel`` and ``apb_penable`` both high. A reset that asserts after that edge lets the core carry the access out and drops its acknowledge, and one that asserts before it cancels the access
 ===================================================== ====================================================================================

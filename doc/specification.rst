@@ -252,13 +252,16 @@ A write-back slot whose layer is not valid issues no write.
 ``stat_valid`` rises with ``job_done``.
 
 The job fields are registered at the accepting edge.
-Layer ``L``'s read is on the SRAM pins in clock ``L+1`` after acceptance and enters the array at the end of clock ``L+3``.
+Counting the first clock after the accepting edge as clock 0, layer ``L``'s read is on the SRAM pins in clock ``L+1`` and enters the array at the end of clock ``L+3``.
 The flood takes the first quiet step plus one clocks, at most 24, since movement is kept in one flag per plaquette row and read in the next clock.
 The peel ends with the clock after whose three levels every cell is done, so it takes ``ceil(levels/3)`` clocks, at most 8.
-``job_ready`` rises in the last write-back clock, together with ``job_done``, if the result buffer has room, which gives ``2D + 36`` clocks from job to job.
+The result buffer holds two whole results besides the beat in the ``res_`` output register, and a result gives up its place when its last beat is loaded into that register.
+``job_ready`` is a flop that sees the room of the clock before, and with room it rises in the last write-back clock, together with ``job_done``, which gives ``2D + 36`` clocks from job to job.
+If a place frees only at the edge that starts that clock, ``job_ready`` rises one clock after ``job_done`` and the job takes ``2D + 37`` clocks to the next.
 The counts are loaded at the end of the first write-back clock, and ``stat_valid`` is the same flop as ``job_done``.
 ``rst_n`` is registered once in the tile, so the tile's reset acts and releases one clock late.
-``mem_we`` is raised only with ``mem_req``, and ``mem_addr`` and ``mem_wdata`` hold their last value between accesses.
+``mem_we`` is raised only with ``mem_req``.
+``mem_addr`` and ``mem_wdata`` hold their last value between accesses, except in a write-back clock whose layer is not valid, where they take that layer's slot and word with ``mem_req`` low.
 A ``job_held`` of 0 makes every layer invalid.
 
 Cell count and window depth
@@ -296,11 +299,15 @@ For the beat at the head of the buffer, with patch ``p`` and round ``r``, the de
    A patch is busy from the acceptance of a beat until its job's ``job_done``, and while it drains.
 #. If ``p`` is not enabled, the beat is dropped and counted as a drop.
 #. If ``p`` holds rounds and ``(r - last) mod 256`` is 0 or 128 or more, the beat is dropped and counted as a repeat.
+   An enabled patch that misses 128 rounds or more (in a link outage, for example) therefore has its next rounds dropped as repeats for up to 128 rounds, or until software disables and enables it.
 #. If the write buffer of tile ``p mod 8`` is full, the beat waits.
 #. Otherwise the beat is accepted. If ``p`` holds rounds and ``(r - last) mod 256`` is 2 or more, a gap is counted.
 
 An accepted beat is written to slot ``count mod 4`` of the patch, ``last`` becomes ``r``, ``count`` increments and ``held`` becomes ``min(held + 1, D)``.
 The job is queued only when the word has been written into the SRAM itself, on the port's write-done.
+
+While no drain is issued and no beat waits for a busy patch or a full write buffer, the ingress takes at least one beat every three clocks, whichever tiles the beats are for.
+A round of 128 beats therefore takes about 384 clocks to enter.
 
 One write word feeds the write buffers of all eight tiles over the spine.
 Its header (round in bits 255:248, patch in bits 247:241) comes from the ingress's advance registers, which load when a beat is accepted or a drain is issued.
@@ -401,7 +408,7 @@ BIST start, by a write to BIST_CTRL, first stalls ingress, starts the drains, an
 BIST then owns the ports.
 At the end it sets done, leaves every patch with no rounds held, and releases ingress.
 A good SRAM then holds zero in every word, since the last write element writes zeros.
-A start while BIST runs is ignored.
+A start while BIST is busy (from the start, through the drains, until done) is ignored.
 
 A BIST that finds a fault ends in the same way, with pass low and the fail flag of each faulty SRAM set in BIST_STATUS until the next start.
 The enables are kept, and nothing in the block stops traffic to a failed SRAM.
@@ -437,7 +444,9 @@ One that completed before it is undone by the reset like any other core state.
 The core side's read data register has no reset, so that a read acknowledged just before a core reset still returns the value served.
 
 An APB reset alone clears the APB side.
-A request already raised is carried out by the core, whose state it changes as usual, and the acknowledge is then dropped unseen.
+The APB side raises its request at the ``pclk`` edge after the first edge that sees ``apb_psel`` and ``apb_penable`` both high.
+An APB reset that asserts after that edge lets the core carry the access out and change its state as usual, and the acknowledge is dropped unseen.
+One that asserts before that edge cancels the access.
 The enables, counters and BIST are untouched.
 
 =========== ================== =============================================================
