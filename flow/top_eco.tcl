@@ -111,11 +111,11 @@ proc report_eco_arrivals {stage} {
 }
 
 source $::env(EDITS)
-if {[llength $::eco_moved_registers] == 0} {
-  error "ECO: the edit list names no moved registers"
-}
+set moving [expr {[llength $::eco_moved_registers] > 0}]
 estimate_parasitics -placement
-report_eco_arrivals "before"
+if {$moving} {
+  report_eco_arrivals "before"
+}
 
 set names_before [llength [$block getInsts]]
 eco_apply
@@ -182,58 +182,62 @@ eco_legalize $::eco_new
 # The new gate's branch is a twin of the old one's path to the moved registers, with fewer loads, so
 # it runs early. The twin nearest the gate takes the buffer whose estimated arrival at the moved
 # registers comes nearest the arrival that they had before; the same estimate serves both.
-estimate_parasitics -placement
-report_eco_arrivals "placed"
-set eco_branch_sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-set sized [eco_inst [lindex $::eco_branch_buffers 0]]
-set best {}
-foreach master_name $eco_branch_sizes {
-  $sized swapMaster [[ord::get_db] findMaster $master_name]
+if {$moving} {
   estimate_parasitics -placement
-  set mean [lindex [eco_arrivals] 1]
-  set miss [expr {abs($mean - $::eco_mean_before)}]
-  puts [format "top eco branch: %s first gives a mean of %.1f ps" $master_name $mean]
-  if {$best eq "" || $miss < [lindex $best 1]} {
-    set best [list $master_name $miss]
+  report_eco_arrivals "placed"
+  set eco_branch_sizes {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  set sized [eco_inst [lindex $::eco_branch_buffers 0]]
+  set best {}
+  foreach master_name $eco_branch_sizes {
+    $sized swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set mean [lindex [eco_arrivals] 1]
+    set miss [expr {abs($mean - $::eco_mean_before)}]
+    puts [format "top eco branch: %s first gives a mean of %.1f ps" $master_name $mean]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $master_name $miss]
+    }
   }
+  $sized swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  puts "top eco branch: [lindex $best 0] first"
+  eco_legalize [list $sized]
+  estimate_parasitics -placement
+  report_eco_arrivals "sized"
+  report_corner_slack "eco sized" top
 }
-$sized swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-puts "top eco branch: [lindex $best 0] first"
-eco_legalize [list $sized]
-estimate_parasitics -placement
-report_eco_arrivals "sized"
-report_corner_slack "eco sized" top
 
 # HOLD
 # The moved registers share less of their clock path with their neighbours in the scan chains, so
 # each shift path from a moved register whose hold slack is under the margin gets a buffer at the
 # scan input that it feeds. The margin is in ps.
-set eco_hold_margin 12
-set eco_hold_buffer BUFx2_ASAP7_75t_R
-set hold_buffers {}
-set moved_cells [lmap name $::eco_moved_registers { get_cells $name }]
-foreach path [find_timing_paths -from $moved_cells -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-                -slack_max $eco_hold_margin] {
-  set end [get_property $path endpoint]
-  if {[get_property $end lib_pin_name] ne "SI"} {
-    continue
+if {$moving} {
+  set eco_hold_margin 12
+  set eco_hold_buffer BUFx2_ASAP7_75t_R
+  set hold_buffers {}
+  set moved_cells [lmap name $::eco_moved_registers { get_cells $name }]
+  foreach path [find_timing_paths -from $moved_cells -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $eco_hold_margin] {
+    set end [get_property $path endpoint]
+    if {[get_property $end lib_pin_name] ne "SI"} {
+      continue
+    }
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    lassign [$flop getLocation] x y
+    set index [expr {[llength $hold_buffers] + 1}]
+    set inst [insert_buffer -load_pins $end -buffer_cell $eco_hold_buffer -buffer_name eco_hold_$index \
+      -net_name eco_hold_net_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    if {[catch {$inst getName}]} {
+      set inst [sta::sta_to_db_inst $inst]
+    }
+    lappend ::eco_new $inst
+    lappend hold_buffers $inst
+    puts [format "top eco hold: %s at %+.1f ps gets %s" [get_full_name $end] [get_property $path slack] [$inst getName]]
   }
-  set flop [sta::sta_to_db_inst [get_cells -of_objects $end]]
-  lassign [$flop getLocation] x y
-  set index [expr {[llength $hold_buffers] + 1}]
-  set inst [insert_buffer -load_pins $end -buffer_cell $eco_hold_buffer -buffer_name eco_hold_$index \
-    -net_name eco_hold_net_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-  if {[catch {$inst getName}]} {
-    set inst [sta::sta_to_db_inst $inst]
+  if {[llength $hold_buffers] > 0} {
+    global_connect
+    eco_legalize $hold_buffers
   }
-  lappend ::eco_new $inst
-  lappend hold_buffers $inst
-  puts [format "top eco hold: %s at %+.1f ps gets %s" [get_full_name $end] [get_property $path slack] [$inst getName]]
-}
-if {[llength $hold_buffers] > 0} {
-  global_connect
-  eco_legalize $hold_buffers
 }
 estimate_parasitics -placement
 report_corner_slack "eco placed" top
@@ -301,7 +305,9 @@ puts "top eco final: [llength [$block getInsts]] instances, [expr {[llength [$bl
 
 # TIMING
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_eco_arrivals "final"
+if {$moving} {
+  report_eco_arrivals "final"
+}
 report_clock_latency -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1

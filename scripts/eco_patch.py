@@ -533,7 +533,12 @@ def main():
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--edits", required=True, help="the edit list, in Tcl")
     parser.add_argument("--report", required=True, help="a JSON report")
+    parser.add_argument("--prefix", default="eco", help="the first word of new cell and net names")
+    parser.add_argument("--free", action="append", default=[], choices=sorted(HELD),
+                        help="a test input that the patch must follow as a free input rather than hold at 0")
     args = parser.parse_args()
+    for port in args.free:
+        del HELD[port]
     try:
         run(args)
     except (PatchError, InputError) as error:
@@ -545,8 +550,8 @@ def main():
 class Patch:
     """Edits on the start netlist, kept as a list for the layout script and mirrored in the netlist."""
 
-    def __init__(self, start, goal, places):
-        self.start, self.goal, self.places = start, goal, places
+    def __init__(self, start, goal, places, prefix="eco"):
+        self.start, self.goal, self.places, self.prefix = start, goal, places, prefix
         self.created = {}          # new instance: (master, {pin: net}, place)
         self.new_nets = set()
         self.clock_nets = set()
@@ -554,6 +559,7 @@ class Patch:
         self.widened = []
         self.depth = {}
         self.branch_buffers = []         # the new gate's twin buffers, nearest the gate first
+        self.registers = []        # new registers: {register, beside, clock_net}
         self.rewired = []          # (instance, pin, old net, new net)
         self.removed = []
         self.copies = {}           # goal net: start net
@@ -591,7 +597,7 @@ class Patch:
 
     def name(self, kind):
         self.count += 1
-        return f"eco_{kind}_{self.count}"
+        return f"{self.prefix}_{kind}_{self.count}"
 
     def place_of(self, nets):
         points = []
@@ -748,6 +754,89 @@ class Patch:
                              "inverted": invert_term})
         return True
 
+    def add_registers(self, registers):
+        """New registers of the goal, under their names, on the clock net of an old register of the
+        same clock that they feed, and placed beside it. Their outputs get signatures first, so that
+        the inputs of one can be built from another."""
+        start, goal = self.start, self.goal
+        for register in registers:
+            master = goal.masters[register]
+            cell = goal.cells[master]
+            partner = self.clock_partner(register)
+            partner_cell = start.cells[start.masters[partner]]
+            clock_net = start.pins[partner][partner_cell.clock_pin]
+            start.cells.setdefault(master, cell)
+            start.masters[register] = master
+            start.pins[register] = {}
+            self.connect(register, cell.clock_pin, clock_net)
+            nets = {cell.clock_pin: clock_net}
+            for pin in cell.outputs:
+                if pin in goal.pins[register]:
+                    net = self.name("net")
+                    self.new_nets.add(net)
+                    self.connect(register, pin, net)
+                    nets[pin] = net
+            self.created[register] = (master, nets, self.places[partner])
+            self.registers.append({"register": register, "beside": partner, "clock_net": clock_net})
+            print(f"eco patch: new register {register} ({master}) beside {partner} on {clock_net}")
+        self.refresh()
+        for register in registers:
+            cell = goal.cells[goal.masters[register]]
+            _master, nets, place = self.created[register]
+            ties = {}
+            for pin in cell.inputs:
+                if pin == cell.clock_pin or pin not in goal.pins[register]:
+                    continue
+                goal_net = goal.pins[register][pin]
+                source = goal.driver.get(goal_net, (None, None))[0]
+                if source is not None and re.match(r"^TIE(HI|LO)", goal.masters[source]):
+                    tie = goal.masters[source]
+                    if tie not in ties:
+                        ties[tie] = next(iter(self.create(tie, {}, place).values()))
+                    net = ties[tie]
+                else:
+                    net = self.beside(self.build(goal_net), place)
+                self.connect(register, pin, net)
+                nets[pin] = net
+
+    def clock_partner(self, register):
+        """The old register of the same clock nearest in the new register's fan-out."""
+        start, goal = self.start, self.goal
+        clock_net = goal.pins[register][goal.cells[goal.masters[register]].clock_pin]
+        frontier, seen = [register], {register}
+        while frontier:
+            found, following = [], []
+            for instance in frontier:
+                cell = goal.cells[goal.masters[instance]]
+                for pin in cell.outputs:
+                    for load, _load_pin in goal.loads.get(goal.pins[instance].get(pin), []):
+                        if load is None or load in seen or goal.kind(load) not in ("logic", "flop"):
+                            continue
+                        seen.add(load)
+                        following.append(load)
+                        if goal.kind(load) == "flop" and load in start.masters and \
+                                goal.pins[load][goal.cells[goal.masters[load]].clock_pin] == clock_net:
+                            found.append(load)
+            if found:
+                return min(found)
+            frontier = sorted(following)
+        raise PatchError(f"the new register {register} feeds no old register of its clock")
+
+    def beside(self, net, place):
+        """For an input port's net, the buffered copy whose driver stands nearest the place, since
+        the port itself feeds only its input buffer."""
+        start = self.start
+        if start.driver.get(net, (None, None))[0] is not None:
+            return net
+        copies = [other for other in self.index.get(start.value[net], [])
+                  if start.driver[other][0] is not None and BUFFER.match(start.masters[start.driver[other][0]])
+                  and start.driver[other][0] in self.places]
+        if not copies:
+            raise PatchError(f"the input {net} has no buffered copy to take a new load")
+        x, y = place
+        return min(copies, key=lambda other: (abs(self.places[start.driver[other][0]][0] - x)
+                                              + abs(self.places[start.driver[other][0]][1] - y), other))
+
     def sweep(self):
         """Remove the logic cells that drive nothing, until none is left."""
         removed = 0
@@ -837,16 +926,20 @@ def run(args):
     places = {name.replace("\\", ""): xy for name, xy in component_places(args.start_def).items()}
     goal.sort()
     goal_value = goal.simulate()
-    patch = Patch(start, goal, places)
+    patch = Patch(start, goal, places, args.prefix)
     start_value = patch.refresh()
-    names = gate_names(start, goal)
-    start_sinks, goal_sinks = sinks(start), sinks(goal)
     report = {"start": args.start, "goal": args.goal, "patterns": WIDTH}
 
+    # 0. NEW REGISTERS
     start_flops, goal_flops = set(flops_of(start)), set(flops_of(goal))
-    if start_flops != goal_flops:
-        raise PatchError(f"the registers differ: {sorted(goal_flops - start_flops)[:5]} only in the goal, "
-                         f"{sorted(start_flops - goal_flops)[:5]} only in the start")
+    if start_flops - goal_flops:
+        raise PatchError(f"registers only in the start: {sorted(start_flops - goal_flops)[:5]}")
+    if goal_flops - start_flops:
+        patch.add_registers(sorted(goal_flops - start_flops))
+        start_value = patch.refresh()
+    report["new_registers"] = patch.registers
+    names = gate_names(start, goal)
+    start_sinks, goal_sinks = sinks(start), sinks(goal)
     work = Path(args.report).parent
     examples, undecided = settle_supports(start, goal, start_sinks, goal_sinks, names, work, "start")
     if examples:
