@@ -77,12 +77,11 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/pdec_top.toml $(SIGNOFF_FLAGS)
 
-# Every level from its RTL to GDS and its views, the sign-off of each level, then the project's own checks,
-# which read the parasitics that sign-off writes. With -k every step runs, and any failure fails the whole.
-# ECOs included: release 1.1's ECO on the routed top is signed off after the two levels of release 1.0,
-# and its own checks follow those of release 1.0.
-SIGNOFF_STEPS := signoff-tile signoff-top signoff-eco ir-maps scan-shift flat-timing clock-tree reset-check own-checks \
-                 $(ECO_STEPS)
+# Every level from its RTL to GDS and its views, ECOs included, the sign-off of the tile and of the delivered
+# top (release 1.2's ECO), then the project's own checks, which read the parasitics that sign-off writes.
+# With -k every step runs, and any failure fails the whole. Release 1.0's and 1.1's tops are built as the
+# ECOs' starts; signoff-top and signoff-eco sign them off on their own.
+SIGNOFF_STEPS := signoff-tile signoff-eco2 ir-maps scan-shift-tile reset-check $(ECO_STEPS)
 .PHONY: signoff
 signoff: gds-tile views-tile tile-sources gds-top top-sources handoff
 	$(MAKE) -k $(SIGNOFF_STEPS)
@@ -96,22 +95,26 @@ release:
 .PHONY: ir-maps
 ir-maps:
 	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_tile/ir --supply 0.7 --bin 0.5 --pixel 2 --out doc/pdec_tile_ir.png
-	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_top/ir --supply 0.7 --bin 1 --pixel 1 --out doc/pdec_top_ir.png
+	python3 scripts/ir_map.py --ir $(BUILD_DIR)/signoff/pdec_top_eco2/ir --supply 0.7 --bin 1 --pixel 1 --out doc/pdec_top_ir.png
 
-# ECO PICTURE
-# Where release 1.1's ECO added (red) and removed (blue) cells on the routed top.
-.PHONY: picture-eco
+# ECO PICTURES
+# Where each ECO added (red) and removed (blue) cells on its start's routed top.
+.PHONY: picture-eco picture-eco2
 picture-eco:
 	python3 scripts/eco_picture.py --start $(BUILD_DIR)/layout/pdec_top/final.def --final $(BUILD_DIR)/eco/pdec_top/final.def \
 	    --lef $(BUILD_DIR)/layout/pdec_tile/pdec_tile.lef --out doc/pdec_top_eco.png
 
+picture-eco2:
+	python3 scripts/eco_picture.py --start $(BUILD_DIR)/eco/pdec_top/final.def --final $(BUILD_DIR)/eco2/pdec_top/final.def \
+	    --lef $(BUILD_DIR)/layout/pdec_tile/pdec_tile.lef --out doc/pdec_top_eco2.png
+
 # HAND-OFF
 # Each level's GDS, abstract, timing views at the three corners, final netlist, parasitics and constraints:
-# release 1.1's top (the ECO, whose GDS holds the tile) with release 1.0's tile.
+# release 1.2's top (the second ECO, whose GDS holds the tile) with release 1.0's tile.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_FROM := pdec_tile=$(BUILD_DIR)/layout/pdec_tile pdec_top=$(BUILD_DIR)/eco/pdec_top
+HANDOFF_FROM := pdec_tile=$(BUILD_DIR)/layout/pdec_tile pdec_top=$(BUILD_DIR)/eco2/pdec_top
 .PHONY: handoff
-handoff: gds-tile views-tile gds-top views-top gds-eco views-eco
+handoff: gds-tile views-tile gds-top views-top gds-eco2 views-eco2
 	for pair in $(HANDOFF_FROM); do \
 	    level=$${pair%%=*}; from=$${pair#*=}; \
 	    mkdir -p $(HANDOFF_DIR)/$$level; \

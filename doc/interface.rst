@@ -152,6 +152,6 @@ BIST that finds a faulty SRAM                         done with pass low and tha
 BIST start while BIST is busy                         ignored
 a disable or BIST start for a draining patch          the running drain goes on unchanged, with no extra drain
 counter clear and a count in the same clock           the clear wins and that clock's count is lost
-core reset during an APB access                       the access is carried out once after the core reset ends, on the reset state
+core reset during an APB access                       an access whose ``apb_pready`` has not risen when ``rst_n`` falls is carried out once after the core reset ends, on the reset state (a read returns the reset value); one whose ``apb_pready`` rose before is undone by the reset
 APB reset during an APB access                        the request rises at the ``pclk`` edge after the first edge that sees ``apb_psel`` and ``apb_penable`` both high. A reset that asserts after that edge lets the core carry the access out and drops its acknowledge, and one that asserts before it cancels the access
 ===================================================== ====================================================================================

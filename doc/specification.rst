@@ -10,7 +10,7 @@ An APB3 port on its own clock holds the patch enables, the event counters and th
 The block is eight identical hardened tiles (``pdec_tile``) and a top level (``pdec_top``) that holds the ingress, the eight SRAMs, the scheduler, the egress merge, the APB registers and the BIST.
 It runs at 1.0 GHz in ASAP7.
 This document is the plan of record.
-It describes release 1.0, and release 1.1 where the two differ (see Release 1.1).
+It describes release 1.0, and releases 1.1 and 1.2 where they differ (see Release 1.1 and Release 1.2).
 The ports, registers and the outcome of every conflict are specified in the interface specification, and the review findings are kept in the design review.
 
 Lattice
@@ -395,6 +395,11 @@ The core side performs the access when it sees the request, and returns read dat
 ``apb_pready`` stays low until the acknowledge arrives.
 
 The APB side raises a request only when it sees the acknowledge low, and not before two ``pclk`` cycles after its reset ends, so that the acknowledge synchronizer holds a true value.
+In release 1.2 it completes an access only while ``core_reset_apb`` is high.
+That synchronizer falls at once with ``rst_n`` and rises two ``pclk`` edges after ``rst_n`` rises, and the core reset clears the acknowledge within three ``clk`` cycles.
+An acknowledge that the core gave before its reset therefore completes nothing, the request stays raised, and the core serves it again after the reset.
+By the time the synchronizer rises, the acknowledge synchronizer holds only samples taken after the acknowledge was cleared.
+The response word has no reset, since the APB side reads it only in the clock that completes an access, while the acknowledge is high.
 It starts an access on ``apb_psel`` and ``apb_penable`` both high, so an access whose setup phase fell in the last cycles of the APB reset is still served, only later.
 The register map is in the interface specification.
 
@@ -431,17 +436,18 @@ clock       period     domain
 ========== ========== ============================================================
 
 ``rst_n`` and ``presetn`` are active low and asynchronous.
-Each goes through a ``reset_sync``, whose two ``DFFASRHQNx1`` flops clear at once and release on the clock.
-``test_mode`` holds the synchronized reset inactive.
+Each goes through a ``reset_sync`` on its own clock, whose two ``DFFASRHQNx1`` flops clear at once and release on the clock.
+In release 1.2 ``rst_n`` also goes through a second ``reset_sync`` on ``pclk`` (``core_reset_apb``), which tells the APB side that the core is in reset.
+``test_mode`` holds every synchronized reset inactive.
 All other flops reset synchronously from their domain's synchronized reset.
 The port handshake flops ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are also cleared by it at once, so no port accepts or offers a transfer from the moment its reset asserts.
 Clock gates pass the clock while their domain is in reset.
 
 A core reset alone clears the ingress, the scheduler (every patch disabled, with nothing held), the tiles, the egress, the counters and BIST, and any result in flight is lost.
 SRAM contents stay, but nothing held refers to them.
-An APB access that has not yet completed on the bus (``apb_pready`` not yet given) when the core reset asserts is carried out once after the core reset ends, on the core's reset state.
-One that completed before it is undone by the reset like any other core state.
-The core side's read data register has no reset, so that a read acknowledged just before a core reset still returns the value served.
+An APB access that has not yet completed on the bus (``apb_pready`` not yet given) when the core reset asserts is carried out once after the core reset ends, on the core's reset state, so a write then takes effect and a read returns the reset value.
+One that completed before it is undone by the reset like any other core state, and a read that completed returned the value served.
+Releases 1.0 and 1.1 break this rule in the last two ``pclk`` cycles of an access (see Release 1.2).
 
 An APB reset alone clears the APB side.
 The APB side raises its request at the ``pclk`` edge after the first edge that sees ``apb_psel`` and ``apb_penable`` both high.
@@ -665,3 +671,27 @@ full load                         reported before and after the ECO, with its ca
 half load                         at most 62% of full load
 every other target of release 1.0 holds at the ECO's database
 ================================= ===================================================
+
+Release 1.2
+-----------
+
+Release 1.2 mends the APB crossing under a core reset by an ECO on release 1.1.
+In releases 1.0 and 1.1 the APB side completes an access on an acknowledge that the core gave before a core reset, if the acknowledge is still in the ``pclk`` synchronizer when the reset asserts.
+The reset has cleared the core's state and its acknowledge, so a write or a BIST start is lost while ``apb_pready`` reports it done, and a read returns either the served value or the reset value.
+The window runs from the core's acknowledge to ``apb_pready``, about two ``pclk`` cycles of each access.
+
+The ECO adds ``core_reset_apb``, a ``reset_sync`` of ``rst_n`` on ``pclk``, and the handshake's APB side takes no acknowledge while it is low (see APB and crossings).
+Its two flops are off the scan chains like the other reset synchronizers, so the chains are those of release 1.0.
+Nothing else seen at the ports or in the registers changes, and the interface specification holds as it stands.
+The new synchronizer is one more crossing of the raw reset ``rst_n``, under the SDC's bound on ``rst_n`` (one core period, no hold check) and sign-off's reset scheme.
+
+The RTL and testbench of release 1.2 are ``rtl/`` and ``tb/`` with ``eco/idle_power.patch`` and then ``eco/core_reset.patch`` applied.
+The second patch changes ``cdc_handshake``, ``apb_regs`` and ``pdec_top``, and the testbench's ``reset_core`` run, which sweeps a core reset over every ``clk`` cycle of a PATCH_EN write, a PATCH_EN read and a BIST start.
+The build applies both to a copy, and the checks of release 1.2 read that copy.
+
+The ECO is made on the routed top of release 1.1 by the same script, and the top is not laid out again.
+The patch tool finds the two new registers in the synthesized goal and places them beside ``apb_pready``, on its leaf of the ``pclk`` tree, with their own tie cells and ``rst_n`` from its input buffer.
+The gate that drove the completion of the handshake is replaced by the goal's gate, which also takes the new synchronizer and ``test_mode``.
+Only the nets whose pins changed are routed again.
+Its configuration (``signoff/pdec_top_eco2.toml``) starts ``[frozen]`` from the routed top of release 1.1, lists the replaced gate, and bounds the cells added (10), removed (2), nets routed again (30) and start cells moved (none).
+Every target of release 1.1 holds at the ECO's database.
