@@ -12,7 +12,8 @@ newest = $(firstword $(shell ls -t $(wildcard $(1)) 2> /dev/null))
 CHECK_TILE_NETLIST ?= $(call newest,$(TILE_LAYOUT)/final.v $(TILE_LAYOUT)/tile_place.v)
 CHECK_TOP_NETLIST ?= $(call newest,$(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/top_place.v)
 
-# Sign-off writes each level's parasitics as SS.spef and FF.spef; one older than its netlist is left out.
+# Sign-off writes each level's parasitics as SS.spef and FF.spef. Both are always handed to the scripts,
+# and scripts/read_flat.tcl fails a routed level whose SPEF is missing or older than its netlist.
 TILE_SPEF_DIR ?= $(BUILD_DIR)/signoff/pdec_tile/parasitics
 TOP_SPEF_DIR ?= $(BUILD_DIR)/signoff/pdec_top/parasitics
 
@@ -44,10 +45,9 @@ scan-shift-top:
 define check_run
 	mkdir -p $(dir $(1)); \
 	code=$$([ $(3) = slow ] && echo SS || echo FF); \
-	tile_spef=$(TILE_SPEF_DIR)/$$code.spef; [ -f $$tile_spef ] && [ $$tile_spef -nt $(CHECK_TILE_NETLIST) ] || tile_spef=; \
-	top_spef=$(TOP_SPEF_DIR)/$$code.spef; [ -f $$top_spef ] && [ $$top_spef -nt $(CHECK_TOP_NETLIST) ] || top_spef=; \
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(dir $(1)) DESIGN=pdec_top SDC=$(TOP_SDC) \
-	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_SPEF=$$tile_spef TOP_SPEF=$$top_spef \
+	    TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	    TILE_SPEF=$(TILE_SPEF_DIR)/$$code.spef TOP_SPEF=$(TOP_SPEF_DIR)/$$code.spef \
 	    CORNER=$(3) SIGNOFF_MODE=$(4) CLOCKS=$(5) $(CHECK_PNR) $(2) > $(1) 2>&1; \
 	result=$$?; \
 	grep -h "^  \|^PASS\|^FAIL" $(1); \
