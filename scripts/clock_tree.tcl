@@ -1,3 +1,4 @@
+set check clock-tree
 source [file join [file dirname [info script]] read_flat.tcl]
 
 set clock clk

@@ -1,3 +1,4 @@
+set check flat-timing
 source [file join [file dirname [info script]] read_flat.tcl]
 
 set label "$corner $mode"

@@ -4,6 +4,30 @@ set design $::env(DESIGN)
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 
+# SPEF FILES
+# A level is routed once its netlist is final.v. Its SPEF must then exist and be newer than that netlist,
+# or the check fails. Placed netlists are timed without wires.
+set spefs {}
+set faults {}
+foreach {level netlist spef} [list pdec_tile $::env(TILE_NETLIST) $::env(TILE_SPEF) $design $::env(TOP_NETLIST) $::env(TOP_SPEF)] {
+  if {[file tail $netlist] ne "final.v"} {
+    continue
+  }
+  if {$spef eq ""} {
+    lappend faults "$level is routed ($netlist) and no SPEF is given"
+  } elseif {![file exists $spef]} {
+    lappend faults "$level is routed and its SPEF $spef is missing"
+  } elseif {[file mtime $spef] < [file mtime $netlist]} {
+    lappend faults "$level's SPEF $spef is older than $netlist"
+  } else {
+    dict set spefs $level $spef
+  }
+}
+if {[llength $faults]} {
+  puts "FAIL $check $corner $mode: [join $faults {; }]"
+  exit 1
+}
+
 # DESIGN
 read_corner $corner
 if {$::env(TILE_NETLIST) ne ""} {
@@ -26,14 +50,14 @@ if {$propagated} {
 # PARASITICS
 # The SDC comes first, because a load set after the SPEF is timed wrongly until the SPEF is read again.
 set parasitics {}
-if {$::env(TOP_SPEF) ne ""} {
-  read_spef $::env(TOP_SPEF)
-  lappend parasitics "$design [file tail $::env(TOP_SPEF)]"
+if {[dict exists $spefs $design]} {
+  read_spef [dict get $spefs $design]
+  lappend parasitics "$design [file tail [dict get $spefs $design]]"
 }
-if {$::env(TILE_SPEF) ne "" && [llength $tiles]} {
+if {[dict exists $spefs pdec_tile] && [llength $tiles]} {
   foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+    read_spef -path [get_full_name $tile] [dict get $spefs pdec_tile]
   }
-  lappend parasitics "pdec_tile [file tail $::env(TILE_SPEF)] on [llength $tiles] instances"
+  lappend parasitics "pdec_tile [file tail [dict get $spefs pdec_tile]] on [llength $tiles] instances"
 }
-set parasitics [expr {[llength $parasitics] ? [join $parasitics ", "] : "none, no routed SPEF yet"}]
+set parasitics [expr {[llength $parasitics] ? [join $parasitics ", "] : "none, placed netlists"}]

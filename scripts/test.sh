@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export TMPDIR=/tmp
 
 # Four lanes run side by side: each level's bench with its mutants and coverage, the model with the
-# flow through placement, and the bench on release 1.1's patched RTL. Each lane keeps its own log and list of results, printed in order at the end.
+# flow through placement, and the bench on release 1.2's patched RTL. Each lane keeps its own log and list of results, printed in order at the end.
 lanes=$(mktemp -d)
 
 step() {
@@ -32,7 +32,7 @@ step() {
 # since a failing run catches every mutant.
 bench_passed() {
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
-        "build/signoff/$1/report.json" 2> /dev/null
+        "build/signoff/$1.bench/report.json" 2> /dev/null
 }
 
 level_lane() {
@@ -47,7 +47,10 @@ level_lane() {
     ) > "$mutants_log" 2>&1 &
     local mutants_pid=$!
 
-    step $level "$level sources and bench" signoff run signoff/$level.toml --only lock,design,bench
+    # Each run has its own --out, because sign-off empties its folder first, and on a built tree
+    # build/signoff/LEVEL holds the parasitics that the flat-timing and clock-tree checks read.
+    step $level "$level sources and bench" signoff run signoff/$level.toml --only lock,design,bench \
+        --out build/signoff/$level.bench
     wait $mutants_pid
     local mutants_status=$?
     if bench_passed $level; then
@@ -73,17 +76,18 @@ flow_lane() {
     # Early sign-off
     step flow "top synthesis" make synth-top
     step flow "top against the RTL" make eq-top
-    step flow "patched top synthesis" make synth-eco
-    step flow "patched top against the patched RTL" make eq-eco
+    step flow "patched top synthesis" make synth-eco2
+    step flow "patched top against the patched RTL" make eq-eco2
     step flow "tile early sign-off" make early-tile
     step flow "top early sign-off" make early-top
 }
 
-# RELEASE 1.1
-# The bench, as it was released, on the RTL with the ECO's patch.
+# RELEASE 1.2
+# The bench, as it was released, on the RTL and testbench with the ECOs' patches.
 eco_lane() {
-    step eco "ECO patch on a copy of the RTL" make eco-rtl
-    step eco "pdec_top_eco sources and bench" signoff run signoff/pdec_top_eco.toml --only lock,design,bench
+    step eco "ECO patches on a copy of the RTL and testbench" make eco2-rtl
+    step eco "pdec_top_eco2 sources and bench" signoff run signoff/pdec_top_eco2.toml --only lock,design,bench \
+        --out build/signoff/pdec_top_eco2.bench
 }
 
 # LANES
