@@ -79,3 +79,39 @@ layout-cells:
 	@LAYOUT_DIR=$(TOP_LAYOUT) CELLS_REPORT=$(CHECK_DIR)/layout_cells.tsv $(CHECK_PNR) scripts/layout_cells.tcl \
 	    > $(CHECK_DIR)/layout_cells.log 2>&1 || { tail -5 $(CHECK_DIR)/layout_cells.log; echo "FAIL layout-cells: log in $(CHECK_DIR)/layout_cells.log"; exit 1; }
 	@grep -v "^read \|generated-by" $(CHECK_DIR)/layout_cells.log
+
+# HAND-OFF CONSTRAINTS
+# The plain SDC of each handed-off level and mode, read alone, against the project's route with the sign-off
+# helper, at SS on the level's final netlist and the SPEF of its layout. HANDOFF_SDC_DIR reads the SDCs
+# from another folder.
+SDC_MODES ?= func scan_shift
+SDC_CHECK_DIR := $(CHECK_DIR)/handoff_sdc
+.PHONY: handoff-sdc-check
+
+# sdc_check_run: route, SDC
+define sdc_check_run
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(SDC_CHECK_DIR) DESIGN=$$level MODE=$$mode CORNER=slow ROUTE=$(1) \
+	    NETLIST=$$from/final.v SPEF=$$from/$$level.spef TILE_LIB=$$tile_lib SDC=$(2) FIGURES=$$figures \
+	    $(CHECK_PNR) scripts/handoff_sdc_check.tcl > $(SDC_CHECK_DIR)/$${level}_$${mode}_$(1).log 2>&1
+endef
+
+handoff-sdc-check:
+	@mkdir -p $(SDC_CHECK_DIR); failed=0; \
+	tile_from=$(patsubst pdec_tile=%,%,$(filter pdec_tile=%,$(HANDOFF_FROM))); \
+	for pair in $(HANDOFF_FROM); do \
+	    level=$${pair%%=*}; from=$${pair#*=}; \
+	    tile_lib=; [ $$level = pdec_tile ] || tile_lib=$$tile_from/pdec_tile_slow.lib; \
+	    for mode in $(SDC_MODES); do \
+	        figures=$(SDC_CHECK_DIR)/$${level}_$${mode}.tsv; rm -f $$figures; \
+	        $(call sdc_check_run,flow,constraints/$$level.sdc) \
+	            || { tail -5 $(SDC_CHECK_DIR)/$${level}_$${mode}_flow.log; \
+	                 echo "FAIL handoff-sdc $$level $$mode: the project's route stopped"; failed=1; continue; }; \
+	        $(call sdc_check_run,plain,$(or $(HANDOFF_SDC_DIR),$$from)/$$level.$$mode.sdc); \
+	        result=$$?; log=$(SDC_CHECK_DIR)/$${level}_$${mode}_plain.log; \
+	        grep -h "^PASS\|^FAIL" $$log; \
+	        grep -q "^\(PASS\|FAIL\) handoff-sdc $$level $$mode:" $$log \
+	            || { tail -5 $$log; echo "FAIL handoff-sdc $$level $$mode: the plain read stopped"; result=1; }; \
+	        [ $$result -eq 0 ] || failed=1; \
+	    done; \
+	done; \
+	exit $$failed

@@ -21,7 +21,7 @@ $(1)-patch: $$($(1)_LAYOUT)/edits.tcl
 $(1)-top: $$($(1)_LAYOUT)/final.odb
 gds-$(1): $$($(1)_LAYOUT)/final.gds
 views-$(1): $$(foreach corner,$$(CORNERS),$$($(1)_LAYOUT)/pdec_top_$$(corner).lib) $$($(1)_LAYOUT)/pdec_top.lef \
-            $$($(1)_LAYOUT)/pdec_top.spef
+            $$($(1)_LAYOUT)/pdec_top.spef $$(foreach mode,$$(SDC_MODES),$$($(1)_LAYOUT)/pdec_top.$$(mode).sdc)
 
 $(BUILD_DIR)/$(1)/patched: $$(TILE_RTL) $$(TOP_RTL) tb/pdec_tb.sv $(2)
 	rm -rf $$(@D)/rtl $$(@D)/tb

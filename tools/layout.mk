@@ -8,6 +8,7 @@ TOP_LAYOUT := $(LAYOUT_DIR)/pdec_top
 PNR := laypnr -no_init -no_splash -threads 4 -exit
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CORNERS := slow typical fast
+SDC_MODES := func scan_shift
 
 TILE_NETLIST ?= $(SYNTH_DIR)/pdec_tile/synth.v
 TOP_NETLIST ?= $(SYNTH_DIR)/pdec_top/synth.v
@@ -44,7 +45,8 @@ route-tile: $(TILE_LAYOUT)/tile_route.odb
 final-tile: $(TILE_LAYOUT)/final.odb
 gds-tile: $(TILE_GDS)
 ir-tile: $(TILE_LAYOUT)/tile_ir.log
-views-tile: $(foreach corner,$(CORNERS),$(TILE_LAYOUT)/pdec_tile_$(corner).lib) $(TILE_LEF) $(TILE_LAYOUT)/pdec_tile.spef
+views-tile: $(foreach corner,$(CORNERS),$(TILE_LAYOUT)/pdec_tile_$(corner).lib) $(TILE_LEF) $(TILE_LAYOUT)/pdec_tile.spef \
+            $(foreach mode,$(SDC_MODES),$(TILE_LAYOUT)/pdec_tile.$(mode).sdc)
 abstract-tile: $(TILE_LEF)
 picture-tile: doc/pdec_tile.png
 
@@ -130,7 +132,8 @@ route-top: $(TOP_LAYOUT)/top_route.odb
 final-top: $(TOP_LAYOUT)/final.odb
 gds-top: $(TOP_GDS)
 ir-top: $(TOP_LAYOUT)/top_ir.log
-views-top: $(foreach corner,$(CORNERS),$(TOP_LAYOUT)/pdec_top_$(corner).lib) $(TOP_LEF) $(TOP_LAYOUT)/pdec_top.spef
+views-top: $(foreach corner,$(CORNERS),$(TOP_LAYOUT)/pdec_top_$(corner).lib) $(TOP_LEF) $(TOP_LAYOUT)/pdec_top.spef \
+           $(foreach mode,$(SDC_MODES),$(TOP_LAYOUT)/pdec_top.$(mode).sdc)
 picture-top: doc/pdec_top.png
 
 TOP_TILE_VIEWS := TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_SLOW_LIB)
@@ -208,6 +211,30 @@ doc/pdec_top.png: $(TOP_PLACED_DEF) $(TILE_LEF) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(TOP_LAYOUT) BLOCK_LEFS=$(TILE_LEF) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=500 \
 	    PICTURE_HIDE=Nets/Power,Nets/Ground \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 || (tail -20 $(TOP_LAYOUT)/picture.log; exit 1)
+
+# HAND-OFF CONSTRAINTS
+# A plain SDC for each mode, from a level's final database and SPEF in any folder (the release's layout, an ECO).
+# The mode is the middle part of the file's name.
+sdc_mode = $(word 2,$(subst ., ,$(@F)))
+
+# handoff_sdc: level, environment
+define handoff_sdc
+	$(call run_stage,$(@D),flow/handoff_sdc.tcl,handoff_sdc_$(sdc_mode),DESIGN=$(1) SDC=constraints/$(1).sdc SDC_MODE=$(sdc_mode) $(2))
+	grep -h "^handoff sdc" $(@D)/handoff_sdc_$(sdc_mode).log
+endef
+
+%/pdec_tile.func.sdc: %/final.odb %/pdec_tile.spef $(TILE_SDC) flow/handoff_sdc.tcl $(FLOW_COMMON)
+	$(call handoff_sdc,pdec_tile,)
+
+%/pdec_tile.scan_shift.sdc: %/final.odb %/pdec_tile.spef $(TILE_SDC) flow/handoff_sdc.tcl $(FLOW_COMMON)
+	$(call handoff_sdc,pdec_tile,)
+
+# The top sees the tile through its slow view.
+%/pdec_top.func.sdc: %/final.odb %/pdec_top.spef $(TILE_SLOW_LIB) $(TOP_SDC) flow/handoff_sdc.tcl $(FLOW_COMMON)
+	$(call handoff_sdc,pdec_top,TILE_LIB=$(TILE_SLOW_LIB))
+
+%/pdec_top.scan_shift.sdc: %/final.odb %/pdec_top.spef $(TILE_SLOW_LIB) $(TOP_SDC) flow/handoff_sdc.tcl $(FLOW_COMMON)
+	$(call handoff_sdc,pdec_top,TILE_LIB=$(TILE_SLOW_LIB))
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-tile check-floorplan-top
