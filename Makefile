@@ -81,7 +81,7 @@ signoff-top:
 # top (release 1.2's ECO), then the project's own checks, which read the parasitics that sign-off writes.
 # With -k every step runs, and any failure fails the whole. Release 1.0's and 1.1's tops are built as the
 # ECOs' starts; signoff-top and signoff-eco sign them off on their own.
-SIGNOFF_STEPS := signoff-tile signoff-eco2 ir-maps scan-shift-tile reset-check $(ECO_STEPS)
+SIGNOFF_STEPS := signoff-tile signoff-eco2 ir-maps scan-shift-tile reset-check $(ECO_STEPS) handoff-sdc-check
 .PHONY: signoff
 signoff: gds-tile views-tile tile-sources gds-top top-sources handoff
 	$(MAKE) -k $(SIGNOFF_STEPS)
@@ -109,20 +109,23 @@ picture-eco2:
 	    --lef $(BUILD_DIR)/layout/pdec_tile/pdec_tile.lef --out doc/pdec_top_eco2.png
 
 # HAND-OFF
-# Each level's GDS, abstract, timing views at the three corners, final netlist, parasitics and constraints:
-# release 1.2's top (the second ECO, whose GDS holds the tile) with release 1.0's tile.
+# Each level's GDS, abstract, timing views at the three corners, final netlist, parasitics and the plain SDC
+# of each mode: release 1.2's top (the second ECO, whose GDS holds the tile) with release 1.0's tile.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_FROM := pdec_tile=$(BUILD_DIR)/layout/pdec_tile pdec_top=$(BUILD_DIR)/eco2/pdec_top
+HANDOFF_SDCS := $(foreach pair,$(HANDOFF_FROM),$(foreach mode,$(SDC_MODES),\
+                  $(lastword $(subst =, ,$(pair)))/$(firstword $(subst =, ,$(pair))).$(mode).sdc))
 .PHONY: handoff
-handoff: gds-tile views-tile gds-top views-top gds-eco2 views-eco2
+handoff: gds-tile views-tile gds-top views-top gds-eco2 views-eco2 $(HANDOFF_SDCS)
 	for pair in $(HANDOFF_FROM); do \
 	    level=$${pair%%=*}; from=$${pair#*=}; \
+	    rm -rf $(HANDOFF_DIR)/$$level; \
 	    mkdir -p $(HANDOFF_DIR)/$$level; \
 	    cp $$from/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	    cp $$from/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	    cp $$from/$$level.lef $$from/$$level.spef $(HANDOFF_DIR)/$$level/; \
 	    cp $(foreach corner,slow typical fast,$$from/$${level}_$(corner).lib) $(HANDOFF_DIR)/$$level/; \
-	    cp constraints/$$level.sdc $(HANDOFF_DIR)/$$level/; \
+	    cp $(foreach mode,$(SDC_MODES),$$from/$$level.$(mode).sdc) $(HANDOFF_DIR)/$$level/; \
 	done
 	ls -l $(HANDOFF_DIR)/*
 

@@ -21,12 +21,17 @@ file                                content
 ``NAME_fast.lib``                   timing view at FF
 ``NAME.v``                          final netlist, without fill and tap cells
 ``NAME.spef``                       parasitics of the final layout (the kit has one set of extraction rules for all corners)
-``NAME.sdc``                        constraints of both modes
+``NAME.func.sdc``                   constraints of the functional mode
+``NAME.scan_shift.sdc``             constraints of the shift mode
 =================================== ==============================================================================
 
 Each timing view is written in a session of its own with only that corner loaded, from the SDC without ``set_driving_cell``.
 The writer leaves out path exceptions given with ``-through`` or ``-to``, so the views time the APB crossing's paths against the full clock period where the SDC allows them more.
 The views are too tight there, never too loose.
+
+The SDCs are written from the final layout and its SPEF, after our constraints have been read as the layout flow reads them once the tree is built.
+Each is read plainly with ``read_sdc`` and needs no script, Tcl variable or environment variable of ours.
+It sets its clocks propagated, because it describes the built tree.
 
 The kit ships no layout of ``fakeram7_64x256``.
 Its cells in the top's GDS are empty, and the integrator must merge the SRAM's layout before DRC and LVS of the chip.
@@ -73,7 +78,6 @@ Port timing
 -----------
 
 Every port is registered next to its pin, and no path runs from an input to an output.
-The budgets count from the mean clock arrival at the block's registers.
 
 ==================================== ============================================
 ports                                budget
@@ -84,6 +88,34 @@ ports                                budget
 ``rst_n``, ``presetn``               asynchronous
 ``scan_*``, ``test_mode``            20% of the 10 ns shift period in ``scan_shift``
 ==================================== ============================================
+
+The budgets count from the clock arrival at the register nearest the mean arrival at SS, which the SDCs of both modes name with ``-reference_pin``.
+At the top the mean is taken over the top's own registers, because the tiles are timed by their views.
+The means are from the clock pin, with the SDC's driving cell.
+
+===== ======== ================================================= ==================
+level clock    reference register                                mean arrival at SS
+===== ======== ================================================= ==================
+top   ``clk``  ``slice[3].port.buffer_word[222]$_DFFE_PP_``      475.6 ps
+top   ``pclk`` ``registers.crossing.request_word[24]$_DFFE_PP_`` 91.2 ps
+tile  ``clk``  ``u_results.res_tdata[13]$_SDFFE_PP0P_``          161.4 ps
+===== ======== ================================================= ==================
+
+``make handoff-sdc-check`` reads each SDC plainly at SS and compares the worst setup and hold slack of every port group with our own reading of the constraints, which must agree within 1 ps.
+The same comparison was run by hand at FF and in OpenSTA (OpenROAD 26Q2), each against our reading in the same tool and corner.
+
+=============================== ========== ==========
+largest difference              tile       top
+=============================== ========== ==========
+SS, both modes                  0.0 ps     0.0 ps
+FF, both modes                  1.3 ps     4.9 ps
+OpenSTA at SS, ``func``         0.3 ps     2.3 ps
+=============================== ========== ==========
+
+At FF the register nearest the mean is a different one, and in OpenSTA the arrivals differ enough to choose another.
+OpenSTA passes only the falling clock edge through the ``ICGx1`` clock gates while ``scan_en`` is held at 1.
+The ``clk`` reference registers sit behind such gates, so in ``scan_shift`` OpenSTA leaves the ports on ``clk`` untimed.
+Our own reading of the constraints in OpenSTA leaves most of the tile's ports untimed in that mode too.
 
 Resets
 ------
