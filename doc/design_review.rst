@@ -214,3 +214,34 @@ The review of the plan found these cases sound:
      - serious
      - Release 1.1 has no new layout. The frozen RTL and scripts stay as they are, the RTL change is a patch in ``eco/``, and a script builds the new branch with its delay sized to that window. The ECO has a sign-off configuration of its own, with the locked limits of the top, a ``[frozen]`` table and goals of its own.
      - ECO sign-off with the ``[frozen]`` table (``signoff/pdec_top_eco.toml``, ``make signoff-eco``), and the clock-tree check on the ECO's database (``make clock-tree-eco``)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 mends the APB crossing under a core reset by an ECO on the routed top of release 1.1 (see the specification, section Release 1.2).
+The case below was found in release 1.1, and the two after it were worked through the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E5
+     - A PATCH_EN0 write of 0x00FF00FF with ``rst_n`` falling 55.3 ns after the setup edge, 16 ``clk`` cycles low, reads back 0 after the reset, though ``apb_pready`` rose only after the reset asserted. The core had served it, and the acknowledge in the ``pclk`` synchronizer completed the access after the reset had cleared it. A BIST start in that window completes on the bus and never runs, and a read returns the served or the reset value. Every reset from about 40 to 60 ns into that access loses it.
+     - serious
+     - ``core_reset_apb``, a reset synchronizer of ``rst_n`` on ``pclk``, holds back the completion from the moment ``rst_n`` falls until two ``pclk`` edges after it rises, so the request stays raised and the core serves it again on its reset state.
+     - ``+test=reset_core``: the case above, and a core reset swept over every ``clk`` cycle of a PATCH_EN0 write, a PATCH_EN0 read and a BIST start, each judged by whether ``apb_pready`` rose before ``rst_n`` fell; on the patched RTL and on the ECO's synthesized and final netlists in the ECO's sign-off (``make signoff-eco2``). It fails on the RTL of release 1.1.
+   * - E6
+     - If the hold were released while the core's old acknowledge could still be in the ``pclk`` synchronizer, the access would complete on it as before.
+     - serious
+     - The core reset clears the acknowledge within three ``clk`` cycles of ``rst_n`` falling, and the specified minimum reset is 16 ``clk`` cycles. The hold rises two ``pclk`` edges after ``rst_n`` rises, so the first sample that can complete the access was taken after ``rst_n`` rose, when the acknowledge was low or the core had served the request again.
+     - the sweeps of ``+test=reset_core`` at the minimum reset length, for points from the setup edge to after ``apb_pready``
+   * - E7
+     - The old rule let a read acknowledged just before a core reset return the value served, through the read data register that has no reset. With the hold, that read completes only after the reset, on the reset state.
+     - minor
+     - The specification gives the outcome by ``apb_pready`` against ``rst_n``: a read completed before the reset returns the value served, and any other returns the reset value.
+     - the read sweep of ``+test=reset_core`` over a loaded PATCH_EN0
