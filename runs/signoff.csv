@@ -46,3 +46,19 @@ pdec_top_eco,setup_slack_ns,0.063374
 pdec_top_eco,synth_cells,32498
 pdec_top_eco,timed_endpoints,44586
 pdec_top_eco,wire_length_um,994766
+pdec_top_eco2,bench_load_end_ns,5454
+pdec_top_eco2,bench_load_start_ns,454
+pdec_top_eco2,bench_patch_cycles,41
+pdec_top_eco2,cell_area_um2,7705.15
+pdec_top_eco2,core_area_um2,104524
+pdec_top_eco2,die_area_um2,110262
+pdec_top_eco2,excepted_endpoints,336
+pdec_top_eco2,exceptions,11
+pdec_top_eco2,hold_slack_ns,0.006907
+pdec_top_eco2,max_delays_ns,1
+pdec_top_eco2,period_ns,1
+pdec_top_eco2,power_mw,47.4394
+pdec_top_eco2,setup_slack_ns,0.063374
+pdec_top_eco2,synth_cells,32631
+pdec_top_eco2,timed_endpoints,44592
+pdec_top_eco2,wire_length_um,994878
