@@ -9,7 +9,7 @@ Deliverables
 ------------
 
 ``make handoff`` builds every level and collects its views in ``build/handoff/pdec_top`` and ``build/handoff/pdec_tile``.
-From release 1.1 the top's views are those of the ECO's top, which is release 1.0's routed top with the idle-power ECO applied, and the tile's are those of release 1.0.
+In release 1.2 the top's views are those of release 1.2's top, which is release 1.0's routed top with the idle-power ECO and then the core-reset ECO applied, and the tile's are those of release 1.0.
 
 =================================== ==============================================================================
 file                                content
@@ -69,8 +69,8 @@ SS     505.4 ps        464.7 ps      534.1 ps   69.4 ps
 FF     329.3 ps        293.9 ps      354.4 ps   60.4 ps
 ====== =============== ============= ========== ======================================
 
-The figures come from ``make clock-tree-eco`` on the final netlists of the ECO's top and the tile with sign-off's parasitics of both levels, at SS and FF (run 14, the release run of 23b45c2).
-The earliest flops are the 96 ingress counter flops that the ECO moved onto their own gate.
+The figures come from ``make clock-tree-eco2`` on the final netlists of release 1.2's top and the tile with sign-off's parasitics of both levels, at SS and FF (run 15, the release run of ee715a3), and equal those of release 1.1 (run 14).
+The earliest flops are the 96 ingress counter flops that release 1.1's ECO moved onto their own gate.
 In release 1.0 (run 13) the means were 505.2 and 329.2 ps and the skew 68.1 and 53.2 ps.
 The SRAM clock pins are reported apart, at 427 to 472 ps at SS and 280 to 310 ps at FF.
 
@@ -121,8 +121,9 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and asynchronous, and each is synchronized inside the block.
+From release 1.2 ``rst_n`` is also synchronized to ``pclk``, so that the APB side completes no access while the core is in reset, and an APB access whose ``apb_pready`` has not risen when ``rst_n`` falls is carried out after the reset.
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with the clocks running.
-``test_mode`` holds both synchronized resets inactive.
+``test_mode`` holds every synchronized reset inactive.
 
 Test
 ----
@@ -143,7 +144,7 @@ Each segment is the top's flops nearest the tile's scan input, in the strip and 
 That hop is timed in both modes through the tile's timing view, and hold repair covers it like any other path, so no lock-up latch is placed.
 
 The scan flops have only an inverted output, so every chain inverts at each flop.
-The two reset synchronizers' flops and the port handshake flops are on no chain.
+The reset synchronizers' flops (three pairs in release 1.2) and the port handshake flops are on no chain.
 The memory BIST is started and read over APB, and it passes on the final netlist in simulation.
 A BIST that finds a faulty SRAM sets that SRAM's fail flag in BIST_STATUS, and software must then disable every patch of that tile before more traffic.
 
@@ -152,10 +153,10 @@ Power
 
 The supply is a mesh on M8 and M9 for bumps on a 40 um pitch from (20, 20) um, with VDD and VSS alternating.
 Sign-off's full-load figure is 47.4 mW for the whole block with the SRAMs at 3 mW an access, at TT (46.9 mW in release 1.0).
-The standard cells of both levels draw 16.288 mW at full load, 9.481 mW at half load and 1.940 mW in idle, from the three bench runs on the final netlists (run 14; 16.071, 9.552 and 2.402 mW in release 1.0).
-In idle the tiles draw only leakage (0.072 mW each), and the top's cells 1.367 mW, of which 0.47 mW is the free-running clock branch (``make power-units-eco``, run 14).
+The standard cells of both levels draw 16.289 mW at full load, 9.482 mW at half load and 1.941 mW in idle, from the three bench runs on the final netlists (run 15; 16.071, 9.552 and 2.402 mW in release 1.0).
+In idle the tiles draw only leakage (0.072 mW each), and the top's cells 1.367 mW, of which 0.47 mW is the free-running clock branch (``make power-units-eco``, run 14, on release 1.1's top).
 Release 1.1 keeps the ingress word's body at zero when a beat is dropped and gives the drop counter its own gate, which took 0.46 mW off the top's idle cells.
-Static drop at full load is 1.14% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8% (run 14).
+Static drop at full load is 1.14% on the worst rail at the top and 0.30% inside a tile, against shares of 1.6% and 0.8% (run 15).
 Drop scales with current, so at 1.25 times full load the two levels together drop about 1.8%, against the 3% allowed.
 
 .. image:: pdec_top_ir.png

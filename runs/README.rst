@@ -44,6 +44,9 @@ run   level and stage               commit    WNS (ps)      TNS (ps)  hold   ove
 14    tile make release, clean      23b45c2   +37.8         0         +9.9   1 track   0      3,705 placed  ``r14_release_1_1.rst``
 14    top make release, clean       23b45c2   +63.1         0         +6.9   none hard 0      7,701 final   ``r14_release_1_1.rst``
 14    top ECO make release, clean   23b45c2   +63.4         0         +6.9   none hard 0      7,704 final   ``r14_release_1_1.rst``
+15    top ECO 2 sign-off, record    cc1ad1a   +63.4         0         +6.9   none hard 0      7,705 final   ``r15_release_1_2.rst``
+15    tile make release, clean      ee715a3   +37.8         0         +9.9   1 track   0      3,705 placed  ``r15_release_1_2.rst``
+15    top ECO 2 make release, clean ee715a3   +63.4         0         +6.9   none hard 0      7,705 final   ``r15_release_1_2.rst``
 ===== ============================= ========= ============= ========= ====== ========= ====== ============= ================================
 
 "est." marks the synthesis estimate of the layout, and "n/a" a figure that the stage does not give.
