@@ -631,7 +631,7 @@ The ECO acts on the last two of these with two changes:
 * The drop, repeat and gap counters move to a unit gate of their own, ``event_clock``, and the counters' gate opens only for the tiles' counts and for clears (see Floorplan and clocking).
 
 Nothing seen at the ports or in the registers changes.
-The ports, the registers and the register map are those of release 1.0, and the interface specification holds for both releases as it stands.
+The ports, the registers and the register map are those of release 1.0, and the interface specification holds for both releases as it stands, except for a core reset during an APB access (see Release 1.2).
 The new gate keeps no tail, so no flop is added and the scan chains are those of release 1.0.
 
 The RTL of release 1.0 stays in ``rtl/`` as frozen, and the testbench with it.
