@@ -108,7 +108,7 @@ The hand-off SDCs of both levels and modes agree with the project's reading of t
    PASS handoff-sdc pdec_top scan_shift: 36 slacks of 22 port groups agree within 1.0 ps; pdec_top.scan_shift.sdc at slow
 
 Before this run, ``signoff run signoff/pdec_top_eco2.toml --record`` on the development build wrote the configuration's rows of ``runs/signoff.csv`` (ee715a3); the first full sign-off of that build had failed only its record check, since the configuration had no rows yet.
-CI (``.ci/run``, 19 steps in four lanes) passed on a fresh clone of cc1ad1a in 19 min 34 s.
+CI (``.ci/run``, 19 steps in four lanes) passed on a fresh clone of cc1ad1a in 19 min 34 s beside a sign-off run, and on a fresh clone of a307ead, after this run, in 11 min 59 s on an idle machine.
 
 What was not run
 ----------------

@@ -84,7 +84,7 @@ CI's sign-off runs write to folders of their own, so `make test` on a built tree
 The test command is `make test`, which `.ci/run` calls after installing what it needs.
 It runs the model's tests, `signoff run --only lock,design,bench` at both levels and on the patched RTL and testbench of release 1.2, the mutants and coverage once the bench passes, the tile through global placement, equivalence of that placed netlist with the RTL, the four-state reset check, synthesis of release 1.0's and release 1.2's tops with equivalence against their RTL, `signoff run --early` at both levels and the floorplan check.
 These run in four lanes side by side: each level's bench with its mutants and coverage beside it (judged only once the bench passes), the model with the flow, and the bench on the patched RTL.
-On a fresh clone of `cc1ad1a` with an empty HOME, `.ci/run` passed all 19 steps in 19 min 34 s.
+On a fresh clone of `a307ead` with an empty HOME, `.ci/run` passed all 19 steps in 11 min 59 s on an idle machine, and on a fresh clone of `cc1ad1a` in 19 min 34 s beside a sign-off run.
 
 ## Where things are
 
